@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of the bologna chip
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/bologna.toml
+SIGNOFF := signoff run $(CONFIG)
+OUT     := build/signoff
+
+include flow/flow.mk
+
+.PHONY: all ci bench mutants early model signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Continuous integration: bench with mutants, placement, early sign-off and
+# the floorplan rules
+# ----------------------------------------------------------------------------
+
+ci: mutants place floorplan-check floorplan-check-cases early
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(OUT)/mutants
+
+early: place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C models
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,123 @@
+# =============================================================================
+# flow.sdc
+# Implementation constraints with the test pins free
+# =============================================================================
+
+# The flow places, builds the tree and repairs against this one file. The
+# pad clocks run at their functional periods, and test_mode, scan_enable and
+# bist_mode are left free, so that the scan paths and the BIST read paths are
+# repaired together with the functional ones. The sign-off modes then hold
+# the pins by case analysis.
+
+set constraints   [file dirname [file normalize [info script]]]
+set clock_control u_core.u_clock_control
+set tree_built    [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+source $constraints/functional_clocks.tcl
+
+# -----------------------------------------------------------------------------
+# Clock multiplexers
+# -----------------------------------------------------------------------------
+
+set branch_muxes [get_cells [list \
+  $clock_control.u_lanes01_mux.u_cell \
+  $clock_control.u_lanes23_mux.u_cell \
+  $clock_control.u_host_mux.u_cell \
+  $clock_control.u_spi_mux.u_cell]]
+set read_muxes   [get_cells u_core.g_output*.u_output_buffer.u_read_clock_mux.u_cell]
+
+if {$tree_built} {
+
+  # The flow reads this file again on top of the one it wrote before the
+  # tree, so the multiplexer inputs disabled there are enabled again.
+  unset_disable_timing -from A1 -to X $branch_muxes
+  unset_disable_timing -from A1 -to X $read_muxes
+
+  # The group clocks reach the board and SPI branches in test mode. Each gets
+  # a clock of its own at its multiplexer input, so that it can be kept apart
+  # from the pad clock on the other input.
+  create_generated_clock -name lanes01_test_clk -combinational -master_clock core_clk \
+    -source [get_ports core_clk] [get_pins $clock_control.u_lanes01_mux.u_cell/A1]
+  # Group 2 clock at the lanes 2 and 3 branch multiplexer
+  create_generated_clock -name lanes23_test_clk -combinational -master_clock core_clk \
+    -source [get_ports core_clk] [get_pins $clock_control.u_lanes23_mux.u_cell/A1]
+  # Group 0 clock at the host branch multiplexer
+  create_generated_clock -name host_test_clk -combinational -master_clock core_clk \
+    -source [get_ports core_clk] [get_pins $clock_control.u_host_mux.u_cell/A1]
+  # Group 1 clock at the SPI branch multiplexer
+  create_generated_clock -name spi_test_clk -combinational -master_clock core_clk \
+    -source [get_ports core_clk] [get_pins $clock_control.u_spi_mux.u_cell/A1]
+
+  set_clock_uncertainty -setup 0.255 [get_clocks *_test_clk]
+  set_clock_uncertainty -hold  0.050 [get_clocks *_test_clk]
+
+  # A branch carries either its pad clock or its group clock, never both
+  set_clock_groups -physically_exclusive \
+    -group [get_clocks {board_clk spi_sck}] \
+    -group [get_clocks {lanes01_test_clk lanes23_test_clk host_test_clk spi_test_clk}]
+
+} else {
+
+  # Two clocks on one multiplexer stop the tree builder, so until the tree
+  # is built each branch carries its pad clock only.
+  set_disable_timing -from A1 -to X $branch_muxes
+  # Until the tree is built the output buffers read on the board clock only
+  set_disable_timing -from A1 -to X $read_muxes
+
+}
+
+# The group 0 clock on host_sof is a forwarded clock of shift, which the
+# shift constraints time. Here host_sof is its functional output.
+set_disable_timing -from A1 -to X [get_cells u_core.u_host_sof_mux.u_cell]
+
+source $constraints/environment.tcl
+source $constraints/functional_ports.tcl
+
+# -----------------------------------------------------------------------------
+# Reset
+# -----------------------------------------------------------------------------
+
+# rst_n keeps the functional bound on its spread. Its removal is kept too,
+# because in test mode it resets every flip-flop directly and capture times
+# its release against the group clocks.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+# Bound on the reset spread, as in the functional modes
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
+
+# -----------------------------------------------------------------------------
+# Test pins
+# -----------------------------------------------------------------------------
+
+# The mode pins are static in every sign-off mode but capture, where
+# scan_enable is timed at 40 % of the capture period. Here they are timed
+# at 40 % of the functional core period, which covers that.
+set test_inputs [get_ports {test_mode scan_enable bist_mode}]
+
+set_input_delay -clock core_clk -max 3.4 $test_inputs
+set_input_delay -clock core_clk -min 0.0 $test_inputs
+
+# test_mode and scan_enable select scan-out and the forwarded clock onto the
+# host pins. Those selects are timed in capture against the capture clock,
+# not against the board clock.
+set_false_path -from $test_inputs -to [get_ports {host_data* host_sof}]
+
+# -----------------------------------------------------------------------------
+# Scan and test-mode inputs
+# -----------------------------------------------------------------------------
+
+# Lane data pins reach core registers only as scan-in, whose setup the shift
+# constraints time against the group 3 clock.
+set_false_path -setup -from [get_ports lane?_data*] -to [get_clocks core_clk]
+# Core registers reach host_data only as scan-out, which the shift
+# constraints time against the forwarded clock.
+set_false_path -from [get_clocks core_clk] -to [get_ports host_data*]
+
+# In test mode the inputs change as late as the group clock edge at the pad
+# and are read by group-clocked registers, so their hold is kept here too.
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports lane?_data*]
+if {$tree_built} {
+  set_input_delay -clock lanes01_test_clk -min 0.0 -add_delay [get_ports {lane0_* lane1_*}]
+  set_input_delay -clock lanes23_test_clk -min 0.0 -add_delay [get_ports {lane2_* lane3_*}]
+  set_input_delay -clock host_test_clk    -min 0.0 -add_delay [get_ports host_ready]
+  set_input_delay -clock spi_test_clk     -min 0.0 -add_delay [get_ports spi_mosi]
+}

@@ -1,0 +1,193 @@
+=====================
+Bologna design review
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone. The reviews recomputed the plan's budgets and
+worked concrete cases through it, and nothing was run for them. Each fault
+below is shown by a failing case. Rows R1 to R10 come from the first review
+and rows S1 to S5 from the second. The plan was corrected for every fault
+marked fixed, and the specification states the corrected design.
+
+A serious fault makes the chip fail its function or its sign-off. A moderate
+fault costs data, margin or a target under conditions that the plan allows.
+
+
+2 Faults
+========
+
+The faults are listed below with their fix and the test or run that covers
+them. Bench runs are named as the testbench names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The SPI target, released through a two-flop synchronizer on
+       ``spi_sck``, stays in reset for the first two edges after ``rst_n``,
+       so the first command is shifted by two bits. Reset by ``spi_cs_n``
+       high, a toggle request flips back at the end of every transfer and
+       raises a second write.
+     - serious
+     - Fixed. The target is reset asynchronously while ``rst_n`` is low or
+       ``spi_cs_n`` is high and released by ``spi_cs_n`` falling, timed as
+       recovery. ``rst_n`` must end while ``spi_cs_n`` is high. The request
+       and its held data are reset by ``rst_n`` only.
+     - Bench run test=spi (a write in the first transfer after ``rst_n``,
+       transfers at the shortest ``spi_cs_n`` high time, a read after each),
+       bench run test=resets, recovery timing of ``spi_cs_n`` in func
+   * - R2
+     - The output buffer macro times ``B_DOUT`` only from ``B_CLK``, which
+       carries the board clock, while a BIST read runs on the core clock. In
+       bist mode the comparator path is an untimed bus that misses setup by
+       about 7 ns. In func the same wires form an unsynchronized crossing, and
+       BIST done and fail leave on the host pads from the core clock against
+       a 26 ns budget.
+     - serious
+     - Fixed. A clock multiplexer puts ``core_clk`` on ``B_CLK`` in bist
+       mode. BIST runs only in bist mode, the comparator inputs from the
+       output buffers are gated by ``bist_mode``, and done and fail are
+       synchronized into the host port registers.
+     - Bench runs test=bist and test=bist_fault on RTL and the final
+       netlist, bist timing at slow and fast corners, clock-domain crossing
+       check in func
+   * - R3
+     - A multicycle exception on forward scan steps between groups matches
+       no path in a correct netlist, so the exception check fails exactly
+       when the chains are right.
+     - serious
+     - Fixed. The exception is dropped. The chain order is held by the chain
+       check and the shift simulation.
+     - Chain check script, shown to fail on a chain with a forward step,
+       shift simulation on the final netlist
+   * - R4
+     - The group clocks come from an unscanned phase counter with no defined
+       start, so the tester cannot tell which pad edge belongs to which
+       group. Timed against the 100 MHz pad clock at 40 % instead, a scan-out
+       needs about 6.4 ns of the 5.7 ns left.
+     - serious
+     - Fixed. The phase counter is cleared while ``scan_enable`` is low,
+       ``shift_clk0`` is forwarded on ``host_sof`` in shift, and the scan
+       pins are timed against their group clocks.
+     - Shift timing at slow and fast corners, shift simulation checking the
+       phase on ``host_sof`` after ``scan_enable`` rises
+   * - R5
+     - Payload is written before the CRC verdict. A bit error turns a lane's
+       sequence number 7 into 6 while slot 6 still waits on another lane,
+       and the packet overwrites the same lane's good payload of chirp 6. The
+       frame of chirp 6 leaves wrong, or both chirps are lost.
+     - moderate
+     - Fixed. A packet is written only into a slot that still waits for its
+       lane. Other headers are dropped and counted.
+     - Bench run test=slots with that header, corrupted headers in the
+       Murphi message model
+   * - R6
+     - At two slots a frame is 4 + 4 x 252 = 1,012 words against 512 per
+       output buffer, and merge plus drain take about 2,240 of the 2,048
+       board cycles of a chirp.
+     - moderate
+     - Fixed. Only 4 and 8 slots are accepted, which also keeps the slot
+       address a power of two. Elaboration refuses other values.
+     - Elaboration check at 2, 4 and 8 slots, cell counts at 4 and 8 slots
+       recorded at first synthesis
+   * - R7
+     - If chains only step from later to earlier groups and four chains
+       start in each group, group 3 holds at most four chain lengths, so a
+       group of 25.5 % forces a forward step.
+     - moderate
+     - Fixed. Every chain passes through groups 3, 2, 1 and 0 with a quarter
+       of its flip-flops in each, so each group is exactly a quarter.
+     - Chain check script (16 chains, lengths within one, share per group,
+       order)
+   * - R8
+     - The input hold slack at slow is about 2.0 - 1.05 L - 0.1 + 0.95 D ns.
+       With a 3.5 ns board tree and 1 ns of delay it misses by about 0.8 ns,
+       and in test modes, with a minimum input delay of 0 and about 3.3 ns of
+       tree, about 3.8 ns of delay is needed.
+     - moderate
+     - Fixed. The delay is sized for the worst mode and placed between pad
+       and fanout, and the board tree is built to 2.5 ns.
+     - Hold at slow and fast corners in func, shift and capture, hold buffer
+       share script
+   * - R9
+     - Behind one test multiplexer at the board tree root, every board
+       flip-flop falls into one group wherever it sits, 1 to 2.5 ns later
+       than that group's core branch, against the 0.6 ns skew limit and with
+       hold buffers on every link.
+     - moderate
+     - Fixed. The board and SPI clocks are split into branches in the RTL,
+       each with its own test multiplexer on the group clock of its region,
+       balanced in shift.
+     - Skew script for each group clock in shift, shift hold at slow and
+       fast corners
+   * - R10
+     - The size check allows 1.5 times the locked cell count of 60,000,
+       twice the planned 30,000, so 90,000 cells would pass.
+     - moderate
+     - Not changed. The planned count is an estimate that synthesis settings
+       alone move by half, and the locked figure is a ceiling against a
+       runaway netlist. The core is sized from the synthesized area at 53 %
+       starting utilization, which the project's own script holds.
+     - Cell count at first synthesis, choice of ``SLOTS`` nearest 30,000,
+       utilization script
+   * - S1
+     - A lane's packet for chirp 6 is granted slot 1, which then closes by
+       timeout, is framed and opens again for chirp 10. The passing verdict
+       of the old packet arrives afterwards and marks the lane as passed in
+       chirp 10, whose frame then carries chirp 6 data with a good CRC.
+     - serious
+     - Fixed. A verdict carries the packet's sequence number and is accepted
+       only by an open slot that holds that number and the lane's claim.
+     - Bench run test=slots (a packet that outlasts its slot), Murphi
+       message and pipeline models
+   * - S2
+     - A lane's packet for chirp 6 arrives after the frame of chirp 6 has
+       left and its slot is free. No slot holds 6, so the header opens a new
+       slot, and chirp 6 leaves a second time with only that lane.
+     - moderate
+     - Fixed. The tracker keeps the sequence numbers of the last four
+       released slots and drops a matching header as late.
+     - Bench run test=slots (a late packet after its frame), Murphi message
+       model
+   * - S3
+     - Bit errors in sequence numbers open slots that no other lane joins and
+       whose own packet then fails its CRC. Each such slot times out and
+       would leave as an all-erased frame, so a noisy lane fills the host
+       port with empty frames and holds slots that good chirps need.
+     - moderate
+     - Fixed. A slot that closes with no passed lane is released with no
+       frame, and ``EMPTY_SLOTS`` counts it.
+     - Bench run test=errors (corrupted sequence numbers and the
+       ``EMPTY_SLOTS`` count), Murphi message model
+   * - S4
+     - Packet boundaries do not cross the lane FIFO. A bit error in LENGTH
+       that still passes the header check makes the checker take the wrong
+       word as the CRC and a payload word as the next header, and the lane
+       can stay out of step for many packets.
+     - serious
+     - Fixed. Each FIFO entry carries start, end and error flags. A start
+       always begins a new header, and an end that disagrees with LENGTH
+       fails the packet.
+     - Bench run test=errors (lengths too long and too short, strobe falling
+       in the middle of a word)
+   * - S5
+     - A board soft reset clears the write side of a lane FIFO while its read
+       side keeps its pointer, so the checker reads old entries as a new
+       packet. In the same way the output buffer toggles disagree after one
+       side is reset, and a buffer counts as full on one side and empty on
+       the other, so the merge engine waits forever.
+     - serious
+     - Fixed. Either soft reset resets both sides of the lane FIFOs and of
+       the output buffer handover.
+     - Bench run test=resets (each reset alone in mid-traffic, and an access
+       in the first cycle after each reset ends), board soft reset in the
+       Murphi message model, clock-domain crossing check
