@@ -1,0 +1,106 @@
+# =============================================================================
+# flow.mk
+# Physical flow targets for the top Makefile
+# =============================================================================
+
+FLOW_SOURCE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT    := $(abspath $(FLOW_SOURCE_DIR)/..)
+
+FLOW_WORK       ?= $(FLOW_PROJECT)/build/flow
+FLOW_CORES      ?= 8
+FLOW_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/bologna/base
+FLOW_LOGS        = $(FLOW_WORK)/logs/ihp-sg13g2/bologna/base
+FLOW_STAMPS      = $(FLOW_WORK)/stamps
+
+# Sources and constraints, from design.json unless given on the command line
+FLOW_RTL        ?= $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(sys.argv[2] + "/" + f for f in d["files"]))' $(FLOW_PROJECT)/design.json $(FLOW_PROJECT))
+FLOW_SDC        ?= $(FLOW_PROJECT)/constraints/flow.sdc
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_SOURCE_DIR)/config.mk \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+       VERILOG_FILES="$(FLOW_RTL)" FLOW_SDC=$(FLOW_SDC)
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+FLOW_SYNTH_INPUTS     = $(FLOW_PROJECT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
+                        $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl)) \
+                        $(FLOW_SOURCE_DIR)/constraints.sdc \
+                        $(FLOW_SOURCE_DIR)/config.mk \
+                        $(FLOW_SOURCE_DIR)/synth_keep.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_SOURCE_DIR)/config.mk \
+                        $(FLOW_SOURCE_DIR)/floorplan.tcl \
+                        $(FLOW_SOURCE_DIR)/pad_order.tcl \
+                        $(FLOW_SOURCE_DIR)/pad.tcl \
+                        $(FLOW_SOURCE_DIR)/scan_replace.tcl \
+                        $(FLOW_SOURCE_DIR)/make_tracks.tcl \
+                        $(FLOW_SOURCE_DIR)/fastroute.tcl \
+                        $(FLOW_SOURCE_DIR)/macro_place.tcl \
+                        $(FLOW_SOURCE_DIR)/channels.tcl \
+                        $(FLOW_SOURCE_DIR)/pdn.tcl
+FLOW_PLACE_INPUTS     = $(FLOW_SOURCE_DIR)/config.mk \
+                        $(FLOW_SOURCE_DIR)/place_check.tcl
+
+# A stage is redone when the hash of its inputs, chained to the hash of the
+# stage before, differs from its stamp. Synthesis also hashes the tool
+# versions. File dates are never consulted, so a fresh checkout rebuilds
+# nothing that a cached build folder already holds.
+# $(1) stage, $(2) previous stage or empty, $(3) input files, $(4) ORFS targets
+define flow-stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { [ -z "$(2)" ] || cat $(FLOW_STAMPS)/$(2).sha256; \
+	            [ -n "$(2)" ] || { yosys -V; openroad -version; echo $(FLOW_HOME) $(PDK_ROOT); }; \
+	            for file in $(3); do \
+	              [ -f "$$file" ] || { echo "missing input $$file" >&2; exit 1; }; \
+	              echo "$$file"; sha256sum < "$$file"; \
+	            done; } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	if [ -f $(FLOW_STAMPS)/$(1).sha256 ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha256)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).sha256; \
+	  $(ORFS) $(4) || exit 1; \
+	  echo "$$hash" > $(FLOW_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place floorplan-check floorplan-check-cases place-images
+
+synth:
+	$(call flow-stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call flow-stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan)
+
+place: floorplan
+	$(call flow-stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# -----------------------------------------------------------------------------
+# Checks and pictures of the placed design
+# -----------------------------------------------------------------------------
+
+FLOW_CHECK = openroad -python -exit $(FLOW_PROJECT)/scripts/check_floorplan.py
+
+floorplan-check: place
+	$(FLOW_CHECK)
+
+# Each bad input must make the check fail with its own message
+floorplan-check-cases: place
+	@for case in $(FLOW_PROJECT)/tests/cases/floorplan/*.py; do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if $(FLOW_CHECK) --case $$case > $(FLOW_WORK)/case.log 2>&1; then \
+	    echo "$$(basename $$case): check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" $(FLOW_WORK)/case.log; then \
+	    echo "$$(basename $$case): check failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
+
+place-images: place
+	IMAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_DIR=$(FLOW_WORK)/images \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_SOURCE_DIR)/images.tcl

@@ -1,0 +1,6 @@
+# =============================================================================
+# fastroute_top.tcl
+# Signal routing allowed up to TopMetal1
+# =============================================================================
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
