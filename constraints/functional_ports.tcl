@@ -57,11 +57,11 @@ set_output_delay -clock board_clk -min  0.0 $host_outputs
 # SPI, SPI clock
 # -----------------------------------------------------------------------------
 
-# The host drives spi_mosi after the falling edge, and spi_cs_n falls at
-# least half a period ahead of the first rising edge.
-set_input_delay  -clock spi_sck -clock_fall -max 40.0 [get_ports spi_mosi]
-set_input_delay  -clock spi_sck -clock_fall -min  0.0 [get_ports spi_mosi]
-set_input_delay  -clock spi_sck -max 50.0 [get_ports spi_cs_n]
-set_input_delay  -clock spi_sck -min  0.0 [get_ports spi_cs_n]
+# The host drives spi_mosi and spi_cs_n from the falling edge, as a mode 0
+# host does. Timing spi_cs_n from the falling edge also times the release of
+# the transfer reset as recovery against the next rising edge, and against the
+# falling-edge spi_miso register one full period later.
+set_input_delay  -clock spi_sck -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_sck -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]

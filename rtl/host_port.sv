@@ -35,14 +35,9 @@ module host_port
   // Synchronizers
   // --------------------------------------------------------------------------
 
-  // bist mode holds the datapath reset asserted, so the BIST result and the
-  // host pin registers leave reset while bist_mode is 1.
-  logic       display_rst_n;
   logic [1:0] full_sync;
   logic       bist_done_sync;
   logic       bist_fail_sync;
-
-  assign display_rst_n = rst_n | bist_mode;
 
   for (genvar b = 0; b < 2; b++) begin : g_full_sync
     synchronizer u_full_sync (
@@ -55,14 +50,14 @@ module host_port
 
   synchronizer u_bist_done_sync (
     .clk   (clk),
-    .rst_n (display_rst_n),
+    .rst_n (rst_n),
     .d     (bist_done),
     .q     (bist_done_sync)
   );
 
   synchronizer u_bist_fail_sync (
     .clk   (clk),
-    .rst_n (display_rst_n),
+    .rst_n (rst_n),
     .d     (bist_fail),
     .q     (bist_fail_sync)
   );
@@ -271,8 +266,8 @@ module host_port
     end
   end
 
-  always_ff @(posedge clk or negedge display_rst_n) begin
-    if (!display_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_data  <= '0;
       host_valid <= 1'b0;
       host_sof   <= 1'b0;

@@ -30,6 +30,8 @@ module reset_control (
   logic core_sync_n;
   logic datapath_hold_n;
   logic tracker_hold_n;
+  logic host_hold_n;
+  logic host_source_n;
   logic lanes01_sync_n;
   logic lanes23_sync_n;
   logic host_sync_n;
@@ -52,9 +54,11 @@ module reset_control (
     if (!core_rst_n) begin
       datapath_hold_n <= 1'b0;
       tracker_hold_n  <= 1'b0;
+      host_hold_n     <= 1'b0;
     end else begin
       datapath_hold_n <= !(core_soft_reset || board_soft_reset || bist_mode);
       tracker_hold_n  <= !(core_soft_reset || bist_mode);
+      host_hold_n     <= !(core_soft_reset || board_soft_reset);
     end
   end
 
@@ -83,11 +87,16 @@ module reset_control (
     .q     (lanes23_sync_n)
   );
 
+  // The host branch stays out of reset in bist mode, because its pin
+  // registers show the BIST result there. Its draining is stopped by
+  // bist_mode instead.
+  assign host_source_n = test_mode ? rst_n : host_hold_n;
+
   synchronizer #(
     .RESET_VALUE (1'b0)
   ) u_host_sync (
     .clk   (board_clk_host),
-    .rst_n (datapath_rst_n),
+    .rst_n (host_source_n),
     .d     (1'b1),
     .q     (host_sync_n)
   );
