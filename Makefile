@@ -10,7 +10,7 @@ OUT     := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all ci bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model tracker-unit signoff clean
 
 all: place
 
@@ -35,7 +35,16 @@ early: place
 # ----------------------------------------------------------------------------
 
 model:
+	command -v rumur >/dev/null || apt-get install -y rumur
 	$(MAKE) -C models
+
+# Slot tracker unit bench, outside CI
+tracker-unit:
+	mkdir -p build/tracker-unit
+	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM --Mdir build/tracker-unit \
+	  --top-module tb_slot_tracker rtl/bologna_pkg.sv rtl/slot_tracker.sv \
+	  tests/cases/slot_tracker/tb_slot_tracker.sv
+	build/tracker-unit/Vtb_slot_tracker
 
 # ----------------------------------------------------------------------------
 # Housekeeping
