@@ -48,13 +48,29 @@
   "bench": {
     "top": "bologna_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/reference_model.sv",
+      "tb/lane_driver.sv",
+      "tb/spi_driver.sv",
+      "tb/host_monitor.sv",
       "tb/bologna_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +slots=8",
+      "+test=resets +slots=8",
+      "+test=errors +slots=8",
+      "+test=slots +slots=8",
+      "+test=registers +slots=8",
+      "+test=bist +sram_fault=glane2ulanebuffer@70000,goutput1uoutputbuffer@70000,glane0ulanebuffer@180000,glane1ulanebuffer@180000,glane3ulanebuffer@180000,goutput0uoutputbuffer@180000 +bist_mask1=24 +bist_mask2=3F +slots=8",
+      "+test=shift +slots=8",
+      "+test=random +slots=8",
+      "+test=protocol +slots=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -89,11 +89,15 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
 # -----------------------------------------------------------------------------
 
 # The mode pins are static in every sign-off mode but capture, where
-# scan_enable is timed at 40 % of the capture period. Here they are timed
-# at 40 % of the functional core period, which covers that.
+# scan_enable is timed at 40 % of the capture period. Here scan_enable is
+# timed at 40 % of the functional core period, which covers that.
+# test_mode and bist_mode change only while rst_n holds the chip in reset, so
+# they are given the whole period. A later arrival would only steer repair
+# onto paths that never toggle in use.
 set test_inputs [get_ports {test_mode scan_enable bist_mode}]
 
-set_input_delay -clock core_clk -max 3.4 $test_inputs
+set_input_delay -clock core_clk -max 3.4 [get_ports scan_enable]
+set_input_delay -clock core_clk -max 0.0 [get_ports {test_mode bist_mode}]
 set_input_delay -clock core_clk -min 0.0 $test_inputs
 
 # test_mode and scan_enable select scan-out and the forwarded clock onto the

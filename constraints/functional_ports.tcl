@@ -57,11 +57,13 @@ set_output_delay -clock board_clk -min  0.0 $host_outputs
 # SPI, SPI clock
 # -----------------------------------------------------------------------------
 
-# The host drives spi_mosi and spi_cs_n from the falling edge, as a mode 0
-# host does. Timing spi_cs_n from the falling edge also times the release of
-# the transfer reset as recovery against the next rising edge, and against the
-# falling-edge spi_miso register one full period later.
-set_input_delay  -clock spi_sck -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay  -clock spi_sck -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
+# The host drives spi_mosi after the falling edge. spi_cs_n changes within
+# 40 % of a period after a rising edge, which leaves the release of the
+# transfer reset 10 ns before the falling-edge spi_miso register and times
+# the spi_cs_n to spi_miso enable path within the same period.
+set_input_delay  -clock spi_sck -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay  -clock spi_sck -clock_fall -min  0.0 [get_ports spi_mosi]
+set_input_delay  -clock spi_sck -max 40.0 [get_ports spi_cs_n]
+set_input_delay  -clock spi_sck -min  0.0 [get_ports spi_cs_n]
 set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]

@@ -78,7 +78,7 @@ floorplan: synth
 	$(call flow-stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan)
 
 place: floorplan
-	$(call flow-stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow-stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp)
 
 # -----------------------------------------------------------------------------
 # Checks and pictures of the placed design

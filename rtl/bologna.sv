@@ -4,7 +4,7 @@
 // ============================================================================
 
 module bologna #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 8
 ) (
   // West
   input  wire [3:0]  lane0_data,

@@ -6,7 +6,7 @@
 module bologna_core
   import bologna_pkg::*;
 #(
-  parameter int SLOTS = 4,
+  parameter int SLOTS = 8,
   localparam int SLOT_BITS = (SLOTS == 8) ? 3 : 2
 ) (
   // Clocks, reset and mode pins
