@@ -28,7 +28,7 @@ mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(OUT)/mutants
 
 early: place
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_5_place_dp.odb --out $(OUT)/early
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

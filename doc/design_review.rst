@@ -9,8 +9,9 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone. The reviews recomputed the plan's budgets and
 worked concrete cases through it, and nothing was run for them. Each fault
 below is shown by a failing case. Rows R1 to R10 come from the first review
-and rows S1 to S5 from the second. The plan was corrected for every fault
-marked fixed, and the specification states the corrected design.
+and rows S1 to S5 from the second. Row R10a records what the first synthesis
+showed for R10. The plan was corrected for every fault marked fixed, and the
+specification states the corrected design.
 
 A serious fault makes the chip fail its function or its sign-off. A moderate
 fault costs data, margin or a target under conditions that the plan allows.
@@ -20,7 +21,10 @@ fault costs data, margin or a target under conditions that the plan allows.
 ========
 
 The faults are listed below with their fix and the test or run that covers
-them. Bench runs are named as the testbench names them.
+them. Bench runs are named as the testbench names them (test=workload,
+resets, errors, slots, registers, bist, shift, random and protocol), and the
+Murphi models as ``make model`` runs them. What no test or run covers yet is
+marked as not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +46,10 @@ them. Bench runs are named as the testbench names them.
        ``spi_cs_n`` is high and released by ``spi_cs_n`` falling, timed as
        recovery. ``rst_n`` must end while ``spi_cs_n`` is high. The request
        and its held data are reset by ``rst_n`` only.
-     - Bench run test=spi (a write in the first transfer after ``rst_n``,
-       transfers at the shortest ``spi_cs_n`` high time, a read after each),
-       bench run test=resets, recovery timing of ``spi_cs_n`` in func
+     - Bench run test=resets (a write while ``rst_n`` is low, a write as
+       the first transfer after ``rst_n``, reads at the shortest ``spi_cs_n``
+       high time, transfers cut by ``spi_cs_n``). Not yet covered: recovery
+       slack of ``spi_cs_n`` in func.
    * - R2
      - The output buffer macro times ``B_DOUT`` only from ``B_CLK``, which
        carries the board clock, while a BIST read runs on the core clock. In
@@ -57,9 +62,11 @@ them. Bench runs are named as the testbench names them.
        mode. BIST runs only in bist mode, the comparator inputs from the
        output buffers are gated by ``bist_mode``, and done and fail are
        synchronized into the host port registers.
-     - Bench runs test=bist and test=bist_fault on RTL and the final
-       netlist, bist timing at slow and fast corners, clock-domain crossing
-       check in func
+     - Bench run test=bist (stuck cells in lane buffers and output
+       buffers, done and fail on ``host_valid`` and ``host_sof``, the fail
+       mask, lanes ignored, a start refused in func). Not yet covered:
+       BIST on the final netlist, bist timing at slow and fast corners, the
+       clock-domain crossing check in func.
    * - R3
      - A multicycle exception on forward scan steps between groups matches
        no path in a correct netlist, so the exception check fails exactly
@@ -67,8 +74,9 @@ them. Bench runs are named as the testbench names them.
      - serious
      - Fixed. The exception is dropped. The chain order is held by the chain
        check and the shift simulation.
-     - Chain check script, shown to fail on a chain with a forward step,
-       shift simulation on the final netlist
+     - Not yet covered: the chain check, its case with a forward step, and
+       the shift simulation on the final netlist do not exist yet, because the
+       chains are not stitched.
    * - R4
      - The group clocks come from an unscanned phase counter with no defined
        start, so the tester cannot tell which pad edge belongs to which
@@ -78,8 +86,9 @@ them. Bench runs are named as the testbench names them.
      - Fixed. The phase counter is cleared while ``scan_enable`` is low,
        ``shift_clk0`` is forwarded on ``host_sof`` in shift, and the scan
        pins are timed against their group clocks.
-     - Shift timing at slow and fast corners, shift simulation checking the
-       phase on ``host_sof`` after ``scan_enable`` rises
+     - Bench run test=shift (``host_sof`` rises with the first pad edge
+       after ``scan_enable`` rises and every 40 ns after). Not yet covered:
+       shift timing at slow and fast corners.
    * - R5
      - Payload is written before the CRC verdict. A bit error turns a lane's
        sequence number 7 into 6 while slot 6 still waits on another lane,
@@ -88,8 +97,10 @@ them. Bench runs are named as the testbench names them.
      - moderate
      - Fixed. A packet is written only into a slot that still waits for its
        lane. Other headers are dropped and counted.
-     - Bench run test=slots with that header, corrupted headers in the
-       Murphi message model
+     - Bench run test=slots (a sequence number corrupted into that of a
+       slot still waiting for another lane), bench run test=protocol (a
+       repeated header of a passed lane), corrupted headers in the Murphi
+       model ``slot_message`` (make model).
    * - R6
      - At two slots a frame is 4 + 4 x 252 = 1,012 words against 512 per
        output buffer, and merge plus drain take about 2,240 of the 2,048
@@ -97,8 +108,9 @@ them. Bench runs are named as the testbench names them.
      - moderate
      - Fixed. Only 4 and 8 slots are accepted, which also keeps the slot
        address a power of two. Elaboration refuses other values.
-     - Elaboration check at 2, 4 and 8 slots, cell counts at 4 and 8 slots
-       recorded at first synthesis
+     - The elaboration check: a generate branch that instantiates a module
+       named for the error when ``SLOTS`` is neither 4 nor 8. First
+       synthesis, commit 3643e96, at 4 and 8 slots (row R10a).
    * - R7
      - If chains only step from later to earlier groups and four chains
        start in each group, group 3 holds at most four chain lengths, so a
@@ -106,8 +118,8 @@ them. Bench runs are named as the testbench names them.
      - moderate
      - Fixed. Every chain passes through groups 3, 2, 1 and 0 with a quarter
        of its flip-flops in each, so each group is exactly a quarter.
-     - Chain check script (16 chains, lengths within one, share per group,
-       order)
+     - Not yet covered: the chain check (16 chains, lengths within one,
+       share per group, order) does not exist yet.
    * - R8
      - The input hold slack at slow is about 2.0 - 1.05 L - 0.1 + 0.95 D ns.
        With a 3.5 ns board tree and 1 ns of delay it misses by about 0.8 ns,
@@ -116,8 +128,9 @@ them. Bench runs are named as the testbench names them.
      - moderate
      - Fixed. The delay is sized for the worst mode and placed between pad
        and fanout, and the board tree is built to 2.5 ns.
-     - Hold at slow and fast corners in func, shift and capture, hold buffer
-       share script
+     - Not yet covered: hold at slow and fast corners in func, shift and
+       capture, and the hold buffer share script, which does not exist
+       yet.
    * - R9
      - Behind one test multiplexer at the board tree root, every board
        flip-flop falls into one group wherever it sits, 1 to 2.5 ns later
@@ -127,8 +140,9 @@ them. Bench runs are named as the testbench names them.
      - Fixed. The board and SPI clocks are split into branches in the RTL,
        each with its own test multiplexer on the group clock of its region,
        balanced in shift.
-     - Skew script for each group clock in shift, shift hold at slow and
-       fast corners
+     - Not yet covered: skew for each group clock in shift, shift hold at
+       slow and fast corners. The branches and their multiplexers are in the
+       RTL, and the skew script does not exist yet.
    * - R10
      - The size check allows 1.5 times the locked cell count of 60,000,
        twice the planned 30,000, so 90,000 cells would pass.
@@ -137,8 +151,21 @@ them. Bench runs are named as the testbench names them.
        alone move by half, and the locked figure is a ceiling against a
        runaway netlist. The core is sized from the synthesized area at 53 %
        starting utilization, which the project's own script holds.
-     - Cell count at first synthesis, choice of ``SLOTS`` nearest 30,000,
-       utilization script
+     - First synthesis, commit 3643e96 (row R10a), starting utilization
+       held by ``scripts/check_floorplan.py``.
+   * - R10a
+     - Outcome of R10. The first synthesis (commit 3643e96) gives 14,803
+       logic cells at 4 slots and 17,260 at 8 slots. Neither is near the
+       planned 30,000, and a core sized from the planned count would miss
+       the 53 % starting utilization.
+     - moderate
+     - Changed. ``SLOTS`` is 8, the value nearer 30,000, and the planned
+       size is corrected to about 17,300 logic cells. The core is sized from
+       the synthesized cell area (specification, sections 3.4 and 12.1).
+       4 slots remain accepted.
+     - First synthesis, commit 3643e96, at 4 and 8 slots. Placement run,
+       commit 3643e96, with ``scripts/check_floorplan.py`` (53 % starting
+       utilization).
    * - S1
      - A lane's packet for chirp 6 is granted slot 1, which then closes by
        timeout, is framed and opens again for chirp 10. The passing verdict
@@ -147,17 +174,21 @@ them. Bench runs are named as the testbench names them.
      - serious
      - Fixed. A verdict carries the packet's sequence number and is accepted
        only by an open slot that holds that number and the lane's claim.
-     - Bench run test=slots (a packet that outlasts its slot), Murphi
-       message and pipeline models
+     - Bench run test=slots (a late packet into a reused slot), bench run
+       test=protocol (bench cases 1 and 2 of the slot protocol), the Murphi
+       models ``slot_message`` and ``slot_pipeline`` (make model).
    * - S2
      - A lane's packet for chirp 6 arrives after the frame of chirp 6 has
        left and its slot is free. No slot holds 6, so the header opens a new
        slot, and chirp 6 leaves a second time with only that lane.
      - moderate
      - Fixed. The tracker keeps the sequence numbers of the last four
-       released slots and drops a matching header as late.
-     - Bench run test=slots (a late packet after its frame), Murphi message
-       model
+       released slots and drops a matching header as late. A lane that
+       trails its chirp's frame by four or more frames still makes a second
+       frame (specification, section 4.6).
+     - Bench run test=slots (a lane missing, then late), bench run
+       test=protocol (bench cases 3, 10 and 13: the history of four frames
+       and its limit), the Murphi model ``slot_message`` (make model).
    * - S3
      - Bit errors in sequence numbers open slots that no other lane joins and
        whose own packet then fails its CRC. Each such slot times out and
@@ -166,8 +197,9 @@ them. Bench runs are named as the testbench names them.
      - moderate
      - Fixed. A slot that closes with no passed lane is released with no
        frame, and ``EMPTY_SLOTS`` counts it.
-     - Bench run test=errors (corrupted sequence numbers and the
-       ``EMPTY_SLOTS`` count), Murphi message model
+     - Bench run test=slots (a sequence number corrupted into one that no
+       slot holds), bench run test=protocol (bench cases 1 and 4), the Murphi
+       model ``slot_message`` (make model).
    * - S4
      - Packet boundaries do not cross the lane FIFO. A bit error in LENGTH
        that still passes the header check makes the checker take the wrong
@@ -177,8 +209,10 @@ them. Bench runs are named as the testbench names them.
      - Fixed. Each FIFO entry carries start, end and error flags. A start
        always begins a new header, and an end that disagrees with LENGTH
        fails the packet.
-     - Bench run test=errors (lengths too long and too short, strobe falling
-       in the middle of a word)
+     - Bench run test=errors (bad headers, LENGTH above the longest
+       payload, the strobe falling inside a word, at a word boundary and
+       inside the CRC word, the strobe high after the CRC word, a new strobe
+       in mid-packet), bench run test=random (random packet faults).
    * - S5
      - A board soft reset clears the write side of a lane FIFO while its read
        side keeps its pointer, so the checker reads old entries as a new
@@ -188,6 +222,7 @@ them. Bench runs are named as the testbench names them.
      - serious
      - Fixed. Either soft reset resets both sides of the lane FIFOs and of
        the output buffer handover.
-     - Bench run test=resets (each reset alone in mid-traffic, and an access
-       in the first cycle after each reset ends), board soft reset in the
-       Murphi message model, clock-domain crossing check
+     - Bench run test=resets (each reset alone in mid-traffic, and a packet
+       and an SPI access right after each reset ends), flush in the Murphi
+       models ``slot_message`` and ``slot_pipeline`` (make model). Not yet
+       covered: the clock-domain crossing check.

@@ -11,21 +11,22 @@ SPI. This document gives what can be seen at the pins and in the registers.
 Where it names a section of the specification, that is the Bologna capture
 aggregator specification.
 
-The number of chirp slots per lane, ``SLOTS``, is 4 in the product and 8 is
-also accepted. Sizes that depend on it are given for both.
+The number of chirp slots per lane, ``SLOTS``, is 8 in the product, and 4 is
+also accepted. Sizes that depend on it are given for both, the product's
+first.
 
 The sizes used throughout are listed below.
 
-=============================  ================  =======  =======
-Quantity                       Rule              SLOTS 4  SLOTS 8
-=============================  ================  =======  =======
-Words per slot                 512 / SLOTS       128      64
-Longest payload, words         512 / SLOTS - 4   124      60
-Longest packet, words          LENGTH + 2        126      62
-Board cycles per full packet   8 x 512 / SLOTS   1,024    512
-Longest frame, words           4 L + 4           500      244
-Board cycles to drain it       2 x (4 L + 4)     1,000    488
-=============================  ================  =======  =======
+=============================  ================  =================  =======
+Quantity                       Rule              SLOTS 8 (product)  SLOTS 4
+=============================  ================  =================  =======
+Words per slot                 512 / SLOTS       64                 128
+Longest payload, words         512 / SLOTS - 4   60                 124
+Longest packet, words          LENGTH + 2        62                 126
+Board cycles per full packet   8 x 512 / SLOTS   512                1,024
+Longest frame, words           4 L + 4           244                500
+Board cycles to drain it       2 x (4 L + 4)     488                1,000
+=============================  ================  =================  =======
 
 LENGTH is the payload length of one packet and L the longest payload among the
 lanes that passed in a frame. A full packet at full load is followed by a
@@ -161,7 +162,7 @@ below. Inputs use ``sg13g2_IOPadIn``. The outputs drive an 8 pF board load.
      - SPI data from the host
    * - ``spi_miso``
      - out
-     - ``sg13g2_IOPadTriOut30mA``
+     - ``sg13g2_IOPadTriOut16mA``
      - north
      - ``spi_sck``
      - SPI data to the host, driven while ``spi_cs_n`` is low
@@ -214,18 +215,24 @@ specification.
      - Hold until the edge, valid at most 14 ns after it
    * - ``spi_mosi``
      - ``spi_sck`` falling
-     - Changes within 40 ns after the edge
+     - Changes between 0 ns and 40 ns after the edge
    * - ``spi_miso``
      - ``spi_sck`` falling
      - Changes after the edge, valid 40 ns before the next rising edge
    * - ``spi_cs_n``
-     - ``spi_sck``
-     - Falls at least half a period before the first rising edge, rises at
-       least half a period after the last one, stays high at least 100 ns
+     - ``spi_sck`` rising
+     - Changes between 0 ns and 40 ns after the edge, stays high at least
+       100 ns
    * - ``rst_n``
      - none
      - Asserted and released asynchronously, released while ``spi_cs_n`` is
        high
+
+The SPI windows are 40 % of the shortest ``spi_sck`` period (100 ns), and
+``spi_sck`` is taken as a free-running clock of that period. In a transfer
+the ``spi_cs_n`` window means that ``spi_cs_n`` falls at least 60 ns before
+the first rising edge of ``spi_sck``, and rises no earlier than the last
+rising edge of the transfer and at most 40 ns after it.
 
 The test pins and the scan pins in shift and capture are timed as section 8.2
 states.
@@ -252,7 +259,7 @@ Bits    Field            Value
 31:16   Sequence number  Chirp number, counts up and wraps from 65,535 to 0
 15:10   Reserved         Must be 0
 9:8     Lane ID          Must equal the lane number
-7:0     LENGTH           Payload words, 1 to 124 (60 at SLOTS 8)
+7:0     LENGTH           Payload words, 1 to 60 (124 at SLOTS 4)
 ======  ===============  ================================================
 
 The CRC word holds a CRC-32 over the header and payload words. The polynomial
@@ -272,9 +279,10 @@ for the same chirp with the single payload word 0xA0A0A0A0 is 0x00050001,
 
 The frame strobe is high for exactly 8 x (LENGTH + 2) cycles. Between two
 packets it is low for at least one cycle, and two packets with no low cycle
-between them are taken as one packet, which fails. At full load a lane sends one
-packet of the longest payload per chirp period, so at SLOTS 4 the strobe is
-high for 1,008 cycles and low for 16 in every 1,024.
+between them are taken as one packet, which fails. At full load a lane sends
+one packet of the longest payload per chirp period, so the strobe is high for
+496 cycles and low for 16 in every 512 (1,008 and 16 in every 1,024 at
+SLOTS 4).
 
 2.3 Checks
 ----------
@@ -289,7 +297,9 @@ not, and contributes nothing to a frame.
   of a word.
 * The strobe stays high after the CRC word.
 * The computed CRC differs from the CRC word.
-* A word of the packet was lost because the lane FIFO was full. This cannot
+* A word of the packet was lost because the lane FIFO was full. The error
+  is carried by the next entry that reaches the FIFO, so when the lost word
+  was the last of its packet, the next packet fails as well. This cannot
   happen at the stated clock rates, because the checker reads one word per
   core cycle and the lane delivers one word per eight board cycles.
 
@@ -303,9 +313,12 @@ number. The tracker grants it a slot or drops it. A dropped header adds one to
 arrives, and the packet counts for the chirp only when its CRC passes. The
 rules by which the tracker grants, drops and closes slots are stated in
 section 4 (Slot protocol) of the specification. In short, a packet is written
-only into a slot that still waits for its lane, a header whose chirp was
-recently framed is dropped as late, and a header for a new chirp with no free
-slot is dropped.
+only into a slot that still waits for its lane, a header whose chirp has
+closed is dropped as late, and a header for a new chirp with no free slot is
+dropped. A late header is recognized while its chirp waits for its frame, while
+the frame is written, and until four further frames have been released after
+it. A lane later than that opens a new slot for the chirp, and a second frame
+of the chirp leaves with only the late lanes.
 
 A slot closes when every enabled lane has passed or when its timeout expires.
 If at least one lane passed, the slot is framed, and each lane that did not
@@ -335,7 +348,8 @@ cycles. When a second frame is waiting as the first ends, ``host_valid`` is
 low for at most four board cycles between them.
 
 Frames leave in the order in which their slots closed. ``host_valid`` is low
-while the host port is in reset and while no frame is waiting.
+while the host port is in reset and, outside bist mode, while no frame is
+waiting.
 
 3.2 Frame format
 ----------------
@@ -410,11 +424,13 @@ high.
 3.3 Throughput
 --------------
 
-At SLOTS 4 a lane delivers a full packet every 1,024 board cycles and the host
-port drains the 500-word frame in 1,000 board cycles with ``host_ready`` high.
-With all four lanes at full load and ``host_ready`` held high, no packet is
-dropped, no lane is erased, and the drain takes exactly two board cycles per
-word, counted from the first half of a frame to its last.
+A lane at full load delivers a packet of the longest payload every 512 board
+cycles, and the host port drains the longest frame (244 words) in 488 board
+cycles with ``host_ready`` high. At SLOTS 4 the figures are 1,024 and 1,000
+board cycles for a 500-word frame. With all four lanes at full load and
+``host_ready`` held high, no packet is dropped, no lane is erased, and the
+drain takes exactly two board cycles per word, counted from the first half of
+a frame to its last.
 
 
 4 SPI
@@ -567,11 +583,13 @@ Register         Bits       Field
 
 A slot times out when the number of ticks since it opened reaches
 ``TIMEOUT``. The tick counter runs freely, so a slot closes between
-(TIMEOUT - 1) x 16 and TIMEOUT x 16 core cycles after it opened, give or take
-the few cycles of the tracker's own latency. A ``TIMEOUT`` of 0 acts as 1. The reset value 0x0280 gives 10,240
-core cycles, which is 86.8 us or about 2,170 board cycles. A write to
-``TIMEOUT`` applies at once to all open slots, so lowering it closes each
-open slot that has already reached the new value.
+(TIMEOUT - 1) x 16 and TIMEOUT x 16 core cycles after it opened, plus the
+tracker's latency. The exact bounds are given in section 4.7 (Timer) of the
+specification. A ``TIMEOUT`` of 0 acts as 1. The reset value 0x0280 gives
+10,240 core cycles, which is 86.8 us or about 2,170 board cycles (a little
+over four chirp periods at full load). A write to ``TIMEOUT`` applies to all
+open slots from the next comparison, so lowering it closes each open slot that
+has already reached the new value.
 
 A slot is in use from the header that opens it until its frame is written or
 it is released with no frame. ``SLOT_STATUS`` is all zero after a reset of the
@@ -624,9 +642,11 @@ rising strobe.
 The slot tracker uses the enables as currently written. A slot closes as soon
 as every enabled lane has passed, so disabling the last lane that a slot waits
 for closes it at once, and the verdict of that lane's packet still in
-progress is ignored. Enabling a lane makes all open slots
-wait for it, and a slot that then gets no packet from it closes by timeout.
-With every lane disabled an open slot closes at once.
+progress is ignored. Enabling a lane makes all open slots wait for it, and a
+slot that then gets no packet from it closes by timeout. With every lane
+disabled every open slot closes. One slot closes per core cycle, so when a
+change of the enables completes several slots, they close in the following
+cycles, the lowest-numbered first.
 
 
 7 Resets
@@ -638,8 +658,8 @@ With every lane disabled an open slot closes at once.
 The chip has four reset sources. ``rst_n`` resets everything asynchronously.
 The two soft reset bits of ``CTRL`` reset the datapath and stay in force while
 the bit is 1. ``spi_cs_n`` high resets the SPI target between transfers. Bist
-mode also holds the datapath in reset, as section 8.1 states. The effect of
-each source on the units is listed below.
+mode also holds the datapath in reset, apart from the host port, as section
+8.1 states. The effect of each source on the units is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -819,23 +839,27 @@ scan test. What the pins carry in each mode is listed below.
      - ``laneN_data`` are scan-in, ``laneN_frame`` unused
      - ``host_data`` are scan-out, ``host_sof`` carries ``shift_clk0``,
        ``host_valid`` undefined
-     - Unused, ``spi_cs_n`` held low
+     - ``spi_cs_n`` and ``spi_sck`` held low
    * - ``capture``
      - Captured by the scan flip-flops
      - Functional values of the scan flip-flops
-     - Unused, ``spi_cs_n`` held low
+     - ``spi_cs_n`` and ``spi_sck`` held low
 
 In bist mode the lane captures, lane FIFOs, lane checkers, slot tracker,
-merge engine, output buffer handover and host port are held in reset, as a
-board soft reset and a core soft reset together would hold them. The
-registers remain accessible, and the counters do not count.
+merge engine and the core side of the output buffer handover are held in
+reset, as a board soft reset and a core soft reset together would hold them.
+The host port is not held in reset by bist mode, because its pin registers
+show the BIST result. It reads no output buffer while ``bist_mode`` is 1, and
+it is reset only by ``rst_n`` and the two soft resets, so ``host_valid`` and
+``host_sof`` are low while a soft reset bit is set. The registers remain
+accessible, and the counters do not count.
 
 In shift and capture all resets inside the chip follow ``rst_n`` directly,
-so the tester controls it and holds ``rst_n`` high while shifting.
-``spi_cs_n`` is held low, because it resets the SPI target's flip-flops while
-high. The six memories are disabled and their clocks are stopped.
-``board_clk`` and ``spi_sck`` are unused, because all flip-flops run on the
-core clock.
+so the tester controls it and holds ``rst_n`` high while shifting. The tester
+holds ``spi_cs_n`` low, because it resets the SPI target's flip-flops while
+high, and holds ``board_clk`` and ``spi_sck`` low, because every flip-flop
+runs on a group clock of ``core_clk`` there. The six memories are disabled
+and their clocks are stopped.
 
 8.2 Scan test
 -------------
@@ -873,8 +897,12 @@ all 32 bits:
 * up, read 0
 
 Writes use each macro's port A BIST pins and reads its port B BIST pins. The
-march makes 5,120 operations on each macro, one per core cycle, so it takes a
-little over 5,120 core cycles (43.4 us at 118 MHz).
+march makes 5,120 operations on each macro, one per core cycle. Counted from
+the core cycle in which the start is taken, a march takes 5,155 core cycles
+(43.7 us at 118 MHz) until ``done`` rises: the start cycle, 8 cycles that
+clear the fail flags, the 5,120 operations, 2 idle cycles between each two
+consecutive elements (10 in all) and 16 cycles in which the last reads reach
+the fail flags.
 
 In bist mode the march starts by itself when the core domain leaves reset
 after ``rst_n``, and again at each write of 1 to ``BIST_CTRL`` bit 0. At a
@@ -893,8 +921,9 @@ leaves the datapath and the memories untouched. ``host_valid`` and
 
 The cases in which two requests meet on one address or resource are listed
 below with their outcome. Where the order is left free, a testbench must
-accept either result. More same-cycle outcomes of the slot tracker are given
-in section 4 (Slot protocol) of the specification.
+accept either result. The same-cycle outcomes of the slot tracker at its
+ports, which the pins cannot always reach, are given in section 4.10
+(Same-cycle outcomes) of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -902,30 +931,46 @@ in section 4 (Slot protocol) of the specification.
 
    * - Case
      - Outcome
+   * - Headers of several lanes in one core cycle
+     - Served one per core cycle in round-robin order, starting with the
+       lane after the one served last (lane 1 after a reset of the slot
+       tracker). A header alone is answered two core cycles after its
+       request, and the last of four waiting headers five cycles after.
    * - Headers of two lanes for the same new chirp in one core cycle
-     - Both are granted the same slot. The tracker serves them one at a time
-       in round-robin order, and the first opens the lowest-numbered free
-       slot.
+     - Both are granted the same slot. The first served opens the
+       lowest-numbered free slot, and the second is granted it one cycle
+       later.
    * - Headers of two lanes for two different new chirps with one free slot
      - The lane served first in round-robin order takes the slot and the
        other is dropped. Which lane wins is free, because the lane FIFOs
        cross clock domains.
-   * - A header for a slot that closes in the same cycle
-     - The close takes effect first. If a lane had passed, the header finds
-       the slot closed and is dropped as late. If none had, the slot is
-       released and the header opens the chirp again in a free slot.
-   * - A header for the chirp whose frame completes in the same cycle
-     - The header is dropped as late in either order.
+   * - A header resolved in the cycle in which the slot of its chirp closes
+     - Closes and releases of a cycle act before its header. If a lane had
+       passed, the header finds the slot closed and is dropped as late. If
+       none had, the slot is released and the header opens the chirp again
+       in the lowest-numbered free slot, which can be the same slot.
+   * - A header resolved in the cycle in which the frame of its chirp
+       completes
+     - Dropped as late, and later headers of the chirp are dropped through
+       the release history.
+   * - A header of a new chirp resolved in the cycle in which a slot is
+       released (empty close or completed frame)
+     - The released slot counts as free and is opened if it is the
+       lowest-numbered free slot.
+   * - A header of one lane and a verdict of another lane for the same slot
+     - Both take effect.
    * - Verdicts of several lanes in one cycle
      - All are applied.
-   * - A verdict in the cycle in which its slot times out
-     - Given in section 4 (Slot protocol) of the specification.
+   * - A verdict in the cycle in which its slot closes (timeout or a change
+       of the enables)
+     - Ignored. The lane counts as erased and is absent from the frame.
    * - A verdict for a slot that has closed, or closed and been reused
      - Ignored. The lane was counted as erased when the slot closed.
-   * - Two slots closing in one cycle
-     - Each is framed or released as it would be alone, and all counts are
-       made. Their order in the replay queue is given in section 4 (Slot
-       protocol) of the specification.
+   * - Several slots due to close in one cycle
+     - One slot closes per core cycle. The lowest-numbered closes first and
+       the others follow in the next cycles in slot order, which is also
+       their order in the replay queue and on the host port. Each is framed
+       or released as it would be alone, and all counts are made.
    * - An SPI write to a counter in the cycle of a count event
      - The counter holds the written value plus one, stopping at 0xFFFF.
    * - An SPI read of a counter as it counts
@@ -934,7 +979,8 @@ in section 4 (Slot protocol) of the specification.
      - The packet completes and is checked. Closing uses the new enables at
        once (section 6.2).
    * - A write to ``TIMEOUT`` while slots are open
-     - The new value applies at once to all open slots.
+     - The new value applies to all open slots from the next comparison
+       (section 5.2).
    * - A BIST start during traffic
      - Refused outside bist mode, with the refused bit set. In bist mode
        there is no traffic, because the datapath is held in reset.

@@ -13,11 +13,12 @@ whose packet is missing or bad are marked as erasures and filled with zeros.
 The processor configures the chip and reads its counters over SPI.
 
 The chip is built in IHP SG13G2 as one flat level named ``bologna``. It holds
-the pad ring, six two-port SRAMs and about 30,000 standard cells. The top
-module ``bologna`` contains the pad cells and one core module,
-``bologna_core``. A hardened partition is not used, because the whole chip
-places and routes flat in a few hours, while a partition would add abstract
-views, a split IR budget and a flat timing script.
+the pad ring, six two-port SRAMs and about 17,300 logic cells (first
+synthesis, commit 3643e96, section 3.4). The top module ``bologna`` contains
+the pad cells and one core module, ``bologna_core``. A hardened partition is
+not used, because the whole chip places and routes flat in a few hours, while
+a partition would add abstract views, a split IR budget and a flat timing
+script.
 
 What is seen at the pins and registers is given in the Bologna interface
 specification. This document gives the structure, sizes, clocks, floorplan
@@ -121,10 +122,16 @@ multiplexers and synchronizers are instantiated only through their wrappers.
 
 A lane capture samples its lane on the board clock, packs eight nibbles into
 a word and pushes the word into its lane FIFO with three flags. The flags mark
-the header, the last word, and a word that follows an error. Because the
-packet boundaries travel through the FIFO with the data, the checker can
-always find the next header, and a bad length cannot shift the packets that
-follow.
+the header, the last word, and an error. Because the packet boundaries travel
+through the FIFO with the data, the checker can always find the next header,
+and a bad length cannot shift the packets that follow.
+
+The capture holds each completed word until the next word completes or the
+strobe falls, and only then pushes it, so that the last entry of a packet can
+still carry the end flag and, for a strobe that falls inside a word, the error
+flag. The partial word itself is discarded. A packet that ends inside its
+first word leaves one entry with start, end and error set. A word lost to a
+full FIFO sets the error flag of the next entry that is pushed.
 
 The lane checker reads one entry per core cycle. It checks the header and
 asks the slot tracker for a slot with the chirp's sequence number. If the
@@ -148,11 +155,13 @@ buffer on the board clock and sends it to the host.
 The slot tracker is the ordering point of the chip. A packet is written only
 into a slot that still waits for its lane, so a corrupted sequence number can
 never overwrite a good payload. A verdict is accepted only by an open slot
-that holds its sequence number and the lane's claim. A chirp released
-recently cannot be opened again, and a slot with no passed lane is released
-without a frame. The protocol is model-checked in Murphi at two lanes and two
-slots, once at message level and once as the slot tracker's pipeline cycle by
-cycle. Its rules and the results of the models are given in section 4.
+that holds its sequence number and the lane's claim. A chirp cannot be
+opened again while its slot waits for the merge engine, while its frame is
+written, or until four further frames have been released after its own, and
+a slot with no passed lane is released without a frame. The protocol is
+model-checked in Murphi at two lanes and two slots, once at message level and
+once as the slot tracker's pipeline cycle by cycle. Its rules and the results
+of the models are given in section 4.
 
 2.4 Clock domain crossings
 --------------------------
@@ -210,43 +219,49 @@ below.
 ---------
 
 The number of chirp slots per lane, ``SLOTS``, is the parameter that moves
-the size most. It is 4, and 8 is also accepted. Each lane buffer holds 512
-words, split into ``SLOTS`` slots of 512 / ``SLOTS`` words. A payload word is
-stored at address slot x 512 / ``SLOTS`` + offset, so the slot number forms
-the upper address bits (2 bits at 4 slots, 3 at 8).
+the size most. It is 8 in the product, and 4 is also accepted (section 3.4
+gives the choice). Each lane buffer holds 512 words, split into ``SLOTS``
+slots of 512 / ``SLOTS`` words. A payload word is stored at address
+slot x 512 / ``SLOTS`` + offset, so the slot number forms the upper address
+bits (3 bits at 8 slots, 2 at 4).
 
-The longest payload is 512 / ``SLOTS`` - 4 words, 124 at 4 slots and 60 at 8.
+The longest payload is 512 / ``SLOTS`` - 4 words, 60 at 8 slots and 124 at 4.
 A packet adds a header and a CRC word to the payload, and a frame adds four
 header and trailer words to four payloads. The lengths that follow are listed
 below.
 
-===================================  =========================  =======  =======
-Quantity                             Rule                       SLOTS 4  SLOTS 8
-===================================  =========================  =======  =======
-Longest packet, words                512 / SLOTS - 2            126      62
-Strobe high per packet, board        8 x (512 / SLOTS - 2)      1,008    496
-Full packet period, board            8 x 512 / SLOTS            1,024    512
-Longest frame, words                 4 x (512 / SLOTS - 4) + 4  500      244
-Frame drain, board                   2 x frame words            1,000    488
-Frame write, core                    frame words                500      244
-===================================  =========================  =======  =======
+===================================  =========================  =================  =======
+Quantity                             Rule                       SLOTS 8 (product)  SLOTS 4
+===================================  =========================  =================  =======
+Longest packet, words                512 / SLOTS - 2            62                 126
+Strobe high per packet, board        8 x (512 / SLOTS - 2)      496                1,008
+Full packet period, board            8 x 512 / SLOTS            512                1,024
+Longest frame, words                 4 x (512 / SLOTS - 4) + 4  244                500
+Frame drain, board                   2 x frame words            488                1,000
+Frame write, core                    frame words                244                500
+===================================  =========================  =================  =======
 
 3.2 Throughput
 --------------
 
-At full load a lane sends one full packet per 1,024 board cycles, so the chip
-must deliver one 500-word frame in the same time. The host port moves one
-16-bit half per board cycle, two cycles per word, and drains the frame in
-1,000 board cycles. That leaves 24 board cycles per chirp for the gap between
-frames. At 8 slots the figures halve, with 488 of 512 board cycles used.
+At full load a lane sends one packet of the longest payload every 512 board
+cycles, so the chip must deliver one 244-word frame in the same time. The
+host port moves one 16-bit half per board cycle, two cycles per word, and
+drains the frame in 488 board cycles. That leaves 24 board cycles per chirp
+for the gap between frames. The margin is the same at 4 slots, where a
+500-word frame drains in 1,000 of 1,024 board cycles, because the 16 low
+strobe cycles of a packet and the four header and trailer words of a frame do
+not scale with the slot size.
 
-The merge engine writes one word per core cycle, so a 500-word frame takes
-500 core cycles (4.2 us, about 106 board cycles). It writes one output buffer
-while the host port drains the other, so the merge time is hidden.
+The merge engine writes one word per core cycle, so a 244-word frame takes
+244 core cycles (2.1 us, about 52 board cycles), and a 500-word frame at 4
+slots 500 core cycles (4.2 us, about 106 board cycles). It writes one output
+buffer while the host port drains the other, so the merge time is hidden.
 
 A lane delivers one word per eight board cycles (320 ns, about 38 core
-cycles), and the checker takes one word per core cycle apart from a few cycles
-per header. The four-entry lane FIFO therefore never fills in operation.
+cycles), and the checker takes one word per core cycle apart from at most
+five cycles of header service per packet. The four-entry lane FIFO therefore
+never fills in operation.
 
 3.3 Why 4 or 8 slots
 --------------------
@@ -259,23 +274,35 @@ cycles per chirp. Only 4 and 8 remain. Elaboration refuses any other value
 through a generate branch that instantiates a module whose name states the
 error.
 
-3.4 Recorded figures
---------------------
+3.4 Cell count and choice of slots
+----------------------------------
 
-The figures below depend on the netlist and are recorded from the first
-synthesis and placement. A planning estimate is given where one was made.
+The plan assumed about 30,000 standard cells at 4 slots, and the product was
+to use the value of ``SLOTS`` whose cell count came nearer that figure. The
+first synthesis was run at both values. Neither is near 30,000, and 8 slots
+is nearer, so the product uses 8 slots, and the planned size is corrected to
+about 17,300 logic cells. The core is sized from the synthesized cell area
+(section 12.1), not from the planned count. The figures are listed below.
+Logic cells are the standard cells of the synthesized netlist, without pads,
+macros, buffers and tie cells (the flow removes the buffers that synthesis
+inserts and gives each tie cell load a copy of its own).
 
-===================================  ==================  =====================
-Figure                               Planning estimate   Recorded
-===================================  ==================  =====================
-Standard cells at SLOTS 4            30,000              see the run record
-Standard cells at SLOTS 8            none                see the run record
-Standard cell area at SLOTS 4        0.55 mm2            see the run record
-Scan flip-flops                      none                see the run record
-Scan chain length                    none                see the run record
-===================================  ==================  =====================
+==============================  =================  ==============  ==================================
+Figure                          Planning estimate  Recorded        Run
+==============================  =================  ==============  ==================================
+Logic cells at SLOTS 8          none               17,260          first synthesis, commit 3643e96
+Logic cells at SLOTS 4          30,000             14,803          first synthesis, commit 3643e96
+Cell area at SLOTS 8            none               358,545 um2     placement run, commit 3643e96
+Cell area at SLOTS 4            0.55 mm2           not derived
+Flip-flops at SLOTS 8           none               3,271           placement run, commit 3643e96
+Scan flip-flops at SLOTS 8      none               3,269           placement run, commit 3643e96
+Scan chain length               none               not stitched
+==============================  =================  ==============  ==================================
 
-The product uses the value of ``SLOTS`` whose cell count is nearer 30,000.
+The cell area is counted as section 12.1 states. The two flip-flops that are
+not scan flip-flops are those of the shift phase counter (section 10.1). The
+chains are not stitched yet. With 3,269 scan flip-flops in 16 chains a chain
+will hold 204 or 205.
 
 
 4 Slot protocol
@@ -315,8 +342,11 @@ the RTL or the floorplan rather than by repair.
      - One register stage per word, the verdict compared in the cycle of the
        CRC word
    * - Slot match
-     - 4 lanes by ``SLOTS`` 16-bit compares, then allocation
-     - One header at a time, at most two cycles from request to answer
+     - one sequence number against ``SLOTS`` slots and 4 history entries
+       (12 16-bit compares at 8 slots), then allocation
+     - One header at a time, picked in one cycle and resolved in the next,
+       so the answer comes two cycles after the request, and up to five
+       with four lanes waiting
    * - First merge read
      - at most 4 core cycles after a slot is queued
      - The merge engine issues the first lane buffer read within 4 cycles
@@ -512,10 +542,14 @@ interface specification.
    * - ``datapath_rst_n``
      - ``rst_n``, either soft reset, ``bist_mode``
      - On ``core_clk``, at the first edge after the cause clears
-   * - ``lanes01_rst_n``, ``lanes23_rst_n``, ``host_rst_n``
+   * - ``lanes01_rst_n``, ``lanes23_rst_n``
      - ``datapath_rst_n``
      - Two-flop synchronizer on each board branch, two to three board
        cycles after ``datapath_rst_n``
+   * - ``host_rst_n``
+     - ``rst_n``, either soft reset
+     - Register on ``core_clk``, then a two-flop synchronizer on the host
+       branch, two to three board cycles later
    * - SPI target
      - ``rst_n`` low or ``spi_cs_n`` high
      - ``spi_cs_n`` falling, timed as recovery against ``spi_sck``
@@ -526,9 +560,14 @@ merge engine, the read sides of the lane FIFOs and the core side of the
 output buffer handover. The board branch resets cover the lane captures, the
 write sides of the lane FIFOs, the host port and the board side of the
 handover. Each crossing of the datapath is therefore reset on both sides by
-either soft reset. The slot tracker's flush input is high while
-``datapath_rst_n`` is asserted and ``tracker_rst_n`` is not, which is the case
-during a board soft reset alone.
+either soft reset. ``host_rst_n`` leaves out ``bist_mode``, because the host
+port's pin registers show the BIST result in bist mode. There the host port
+is kept from reading the output buffers by ``bist_mode`` itself, and the core
+side of the handover is held in reset. The mode pins change only while
+``rst_n`` is low, so both sides of the handover start from reset when the mode
+changes. The slot tracker's flush input is high while ``datapath_rst_n`` is
+asserted and ``tracker_rst_n`` is not, which is the case during a board soft
+reset alone.
 
 The SPI target's clock runs only during a transfer, so it cannot use a
 synchronizer. It is reset asynchronously while ``rst_n`` is low or
@@ -555,10 +594,12 @@ capture    1              timed            0              ``core_clk`` at 20 MHz
 bist       0              0                1              As func, ``core_clk`` on the output buffers' port B
 =========  =============  ===============  =============  ===========================================
 
-In bist mode the datapath and the slot tracker are held in reset and the
-memory BIST starts when the core domain leaves reset. The pins in each mode
-are given in section 8 of the interface specification. Each mode has a
-constraint file named after it.
+In bist mode the datapath, apart from the host port, and the slot tracker are
+held in reset, and the memory BIST starts when the core domain leaves reset.
+In shift and capture ``board_clk`` and ``spi_sck`` are held low by the tester,
+and the board and SPI branches take their group clocks (section 7.2). The pins
+in each mode are given in section 8 of the interface specification. Each mode
+has a constraint file named after it.
 
 
 10 Scan
@@ -611,9 +652,11 @@ launched by group 0. At each step between groups the receiving flip-flop
 shifts 10 ns before the sender changes, so no lockup latch is needed. A step
 the other way, from an earlier group to a later one, would let data race
 through in one cycle. The project's chain check and the shift simulation on
-the final netlist both reject it. No chain ends on the first stage of a
-synchronizer. Scan is inserted and stitched by the project's own script on the
-database.
+the final netlist must both reject it. No chain ends on the first stage of a
+synchronizer. Scan is inserted and stitched by the project's own scripts on
+the database. The flow swaps the flip-flops for their scan twins after the
+floorplan and ties their scan enable to the ``scan_enable`` pad. The
+stitching, the chain check and the shift simulation are not written yet.
 
 
 11 Pads
@@ -621,7 +664,7 @@ database.
 
 There are 67 pads. Inputs use ``sg13g2_IOPadIn``, the host outputs use
 ``sg13g2_IOPadOut30mA`` for the 8 pF board load, and ``spi_miso`` uses
-``sg13g2_IOPadTriOut30mA``, enabled while ``spi_cs_n`` is low. The corners are
+``sg13g2_IOPadTriOut16mA``, enabled while ``spi_cs_n`` is low. The corners are
 ``sg13g2_Corner`` cells. The pads of each side are listed below.
 
 .. list-table::
@@ -655,11 +698,23 @@ There are 67 pads. Inputs use ``sg13g2_IOPadIn``, the host outputs use
 
 The core supply enters through five VDD and five VSS pads, with at least one
 pair on each side. The supply pads are ``sg13g2_IOPadVdd``,
-``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The lane
-0 and 1 pads face the gap between the two west macro pairs, the lane 2 and 3
-pads sit on the east half of the south side, and the north signals sit east of
-the middle. The pad ring script places each pad by these rules, and the
-resulting order is part of the hand-off pinout.
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+
+Every pad is kept at least 1 um from its neighbours and from the corners,
+because the VDD and IOVDD pads break the contact and TopVia2 spacing rules
+where they abut another pad. The pads of a side stand in one or two groups,
+each spread evenly over its stretch of the side. The west and east sides hold
+one group each, from south to north. On the west side the IOVDD and IOVSS pads
+come first, then lane 0, VDD and VSS, and lane 1, so lane 0 takes the lower
+half of the side and lane 1 the upper half. On the south side the supply pads
+stand in the west part, and the ten lane 2 and 3 pads are packed against the
+east corner, from 818 um to 1,627 um along the die edge. On the north side one
+supply pair stands in the west part, and the ten signals and the second pair
+are packed against the east corner, the signals from 656 um to 1,465 um. The
+two packed groups would start further east (east of the lane buffer column on
+the south side, at the middle on the north side) if the die were wider. The
+pad ring script places each pad by these rules, and the resulting order is
+part of the hand-off pinout.
 
 
 12 Floorplan
@@ -668,32 +723,56 @@ resulting order is part of the hand-off pinout.
 12.1 Die and core size
 ----------------------
 
-The east side carries 25 pads of 80 um, the most of any side, so it sets the
-die height. Between the corners and the seal ring the height is
-25 x 80 um + 2 x 180 um corners + 2 x (70 um bond pad + 70 um seal ring
-offset) = 2,640 um. Inside the pad ring this leaves 2,000 um, and the core
-ring and its clearance take about 50 um on each side, so the core is about
-1,900 um tall.
+The east side carries 25 pads, the most of any side, so it sets the die
+height. The pads are 80 um wide with a 1 um gap at each of the 26 places
+between pads and corners (section 11), the corners are 180 um, and the 70 um
+bond pad and 70 um seal ring offset put the pad row 140 um inside the die
+edge. The die height is therefore
+25 x 80 um + 26 x 1 um + 2 x 180 um + 2 x 140 um = 2,666 um.
+
+The core edge is 360 um inside the die edge: 140 um to the pad row, the
+180 um depth of the pads, and 40 um for the core supply ring. The core starts
+on the site grid (0.48 um sites, 3.78 um rows), at 360 um across and
+362.88 um up, and holds the 514 rows that fit below the top margin, so it is
+1,942.92 um tall.
 
 The core width follows from 53 % starting utilization of cells and macros.
-The six macros cover 6 x 685.5 x 219.8 um = 0.904 mm2. With the planned
-0.55 mm2 of cells the core needs (0.55 + 0.904) / 0.53 = 2.74 mm2, which at
-1,900 um is about 1,440 um wide, and the die about 2,180 by 2,640 um.
+The cell area is taken from the synthesized netlist, with every flip-flop
+counted at the area of its scan twin, the synthesis buffers left out because
+the flow removes them, and each tie cell counted once for every pin it drives.
+The derivation is listed below.
 
-Two macro columns side by side need 2 x 685.5 um plus a 40 um channel, which
-is 1,411 um before the keep-outs at the core edge. The 53 % target can
-therefore be met at this height only when the cells take at least about
-0.52 mm2, which the first synthesis checks. The size figures from placement
-are listed below.
+======================================  ==============================
+Quantity                                Value
+======================================  ==============================
+Cell area, at scan size                 358,545 um2
+Macro area, six macros                  903,901 um2
+Core area, (cells + macros) / 0.53      2,382,797 um2
+Core height, 514 rows                   1,942.92 um
+Core width, 2,555 sites                 1,226.4 um
+Die width, 360 + 1,226.4 + 360 um       1,946.4 um, rounded up to 1,947
+Die height                              2,666 um
+======================================  ==============================
 
-=================================  ============================  =====================
-Figure                             Planning estimate             Recorded
-=================================  ============================  =====================
-Core width                         about 1,440 um                see the run record
-Core height                        about 1,900 um                see the run record
-Die size                           about 2,180 by 2,640 um       see the run record
-Starting utilization               53 %                          see the run record
-=================================  ============================  =====================
+The north and south sides hold 14 pads each and fit in the 1,947 um width
+with room to spare. The figures as built are compared with the planning
+estimate below. The plan had assumed 0.55 mm2 of cells at 4 slots (about
+30,000 cells), which gave a core wide enough for two macro columns side by
+side. With the synthesized area the core is 1,226.4 um wide, less than the
+1,411 um that two columns and a channel need, so the macros are arranged as
+section 12.2 describes.
+
+====================  =========================  ==============================  ==================================
+Figure                Planning estimate          As built                        Run
+====================  =========================  ==============================  ==================================
+Cell area             0.55 mm2                   0.359 mm2                       placement run, commit 3643e96
+Core                  about 1,440 by 1,900 um    1,226.4 by 1,942.92 um          placement run, commit 3643e96
+Die                   about 2,180 by 2,640 um    1,947 by 2,666 um               placement run, commit 3643e96
+Starting utilization  53 %                       53 %                            placement run, commit 3643e96
+====================  =========================  ==============================  ==================================
+
+The utilization and the floorplan rules of this section are checked on the
+placed database by ``scripts/check_floorplan.py``.
 
 12.2 Macro placement
 --------------------
@@ -701,66 +780,132 @@ Starting utilization               53 %                          see the run rec
 The macros stand in face-to-face pairs. The upper one of each pair is in R0
 with its pins down, and the lower one is in MX with its pins up, so each pair
 shares one logic band that holds the port registers of both. No macro is
-turned by 90 degrees. The lane buffer pairs stand in the west column, and the
-output buffer pair on the east side beside the host pads. The logic fills the
-east region and the band between the west pairs.
+turned by 90 degrees. The band is 113.4 um tall. Its height is the larger of
+the area of the pair's port cells at half density over the macro width and the
+110 um that the roughly 700 pins of a pair need to leave the macro edges,
+rounded up to whole rows. Here the pins set it, at 30 rows.
 
-A pair with its band is about 550 to 590 um tall (each band 110 to 150 um),
-so the two west pairs take about 1,180 um of the 1,900 um column and leave the
-middle for the lane 0 and 1 captures and FIFOs. The lane 0 and 1 pads face
-that gap and the west ends of the bands, and the lane 2 and 3 pads face the
-south edge of the east region, so no pad signal crosses a macro. Channels
-between macros are at least 40 um wide, with soft blockages at their mouths.
+The lane buffer pairs stand in the west column, lanes 0 and 1 at the top and
+lanes 2 and 3 at the bottom. The output buffer pair stands between them in
+height and reaches from 861 um to 1,546 um across the die, so it overlaps the
+west column by 225 um and faces the host pads. It is centred on the host pads,
+which span 483 um to 2,183 um up the east side. Every macro stands 40 um from
+the core edge nearest to it: the lane buffers from the west edge, lane
+buffers 0 and 3 also from the north and south edges, and the output buffers
+from the east edge. Pad wires run in these 40 um channels along the core edge
+to the logic, so no pad signal crosses a macro. The 40 um strip between the
+output pair and the east edge holds the host port registers at the pads. The
+macro positions as built are listed below, in microns from the die origin.
 
-The floorplan is sketched below.
+=================  ===========  =========================  =========================
+Macro              Orientation  x                          y
+=================  ===========  =========================  =========================
+lane buffer 0      R0           400.32 to 1,085.81         2,046.03 to 2,265.80
+lane buffer 1      MX           400.32 to 1,085.81         1,712.86 to 1,932.63
+output buffer 0    R0           860.64 to 1,546.13         1,391.57 to 1,611.34
+output buffer 1    MX           860.64 to 1,546.13         1,058.40 to 1,278.17
+lane buffer 2      R0           400.32 to 1,085.81         736.05 to 955.82
+lane buffer 3      MX           400.32 to 1,085.81         402.88 to 622.65
+=================  ===========  =========================  =========================
+
+Between the output pair and the lane pairs above and below it the channels
+are 101.5 um and 102.6 um wide. Channels between macros must be at least
+40 um wide. Every gap of up to 250 um between two facing macros counts as a
+channel, which gives five: the three bands and the two gaps beside the output
+pair. Each channel gets a 20 um soft blockage at both mouths, so that the
+placer leaves room for the wires that enter there, and each macro a 4 um hard
+keep-out for access to its pins.
+
+The floorplan is sketched below, roughly to scale.
 
 ::
 
-                 north pads: clocks, reset, SPI, test (east of middle)
-        +---------------------------+------------------------------------+
-        | lane buffer 0   R0        |  SPI, registers, BIST, clock and   |
-        | band: checkers 0 and 1    |  reset control                     |
-        | lane buffer 1   MX        |  slot tracker, merge engine        |
-    W   +---------------------------+  output buffer 0   R0              |  E
-    lanes 0-1: capture, FIFOs       |  band: merge write, host read      |  host
-    pads                            |  output buffer 1   MX              |  pads
-        +---------------------------+  host port registers at the pads   |
-        | lane buffer 2   R0        |                                    |
-        | band: checkers 2 and 3    |  lane 2-3 capture and FIFOs        |
-        | lane buffer 3   MX        |                                    |
-        +---------------------------+------------------------------------+
-                 south pads: lanes 2-3 (east half)
+                  north pads: VDD VSS, clocks, reset, SPI, test pins, VDD VSS
+           +---------------------------------------------------------------+
+           |  +---------------------------------+                          |
+    lane 1 |  | lane buffer 0   R0              |   SPI target,            |
+    pads   |  |   band: lane checkers 0, 1      |   registers,             |
+           |  | lane buffer 1   MX              |   memory BIST            |
+           |  +---------------------------------+                          |
+           |                                                               |
+           |  lane 0 and 1            +---------------------------------+  |   E
+    lane 0 |  captures, FIFOs         | output buffer 0   R0            |  |   host
+    pads   |                          |   band: merge engine,           |  |   pads
+           |  slot tracker            |         host port               |  |
+           |                          | output buffer 1   MX            |  |
+           |                          +---------------------------------+  |
+           |                                                               |
+           |  +---------------------------------+                          |
+           |  | lane buffer 2   R0              |   lane 2 and 3           |
+           |  |   band: lane checkers 2, 3      |   captures, FIFOs        |
+           |  | lane buffer 3   MX              |                          |
+           |  +---------------------------------+                          |
+           +---------------------------------------------------------------+
+               south pads: supplies in the west part, lanes 2 and 3 east
 
 The scan groups follow the data flow across this plan. Group 3 holds the
-lane 0 and 1 side in the upper west, group 2 the lane 2 and 3 side in the
-lower west and the south-east, group 1 the control logic in the north-east,
-and group 0 the merge engine, output buffers and host port in the east.
+lane 0 and 1 side in the upper and middle west, group 2 the lane 2 and 3 side
+in the lower west and the south-east, group 1 the slot tracker and the control
+logic in the middle and the north-east, and group 0 the merge engine, output
+buffers and host port in the east.
 
 
 13 Power grid
 =============
 
-The grid has Metal1 followpins, horizontal Metal5 stripes that also cross the
-macros' Metal4 supply pins, vertical TopMetal1 and horizontal TopMetal2
-stripes, and a TopMetal1 and TopMetal2 core ring tied to the five VDD and five
-VSS pads. Signals route on Metal2 to Metal5.
+13.1 Structure
+--------------
+
+The core supply ring runs on TopMetal1 and TopMetal2 in the 40 um between the
+core and the pads: two 12 um rings 3 um apart, 4 um from the core, joined to
+the supply bus of every pad. TopMetal1 and TopMetal2 stripes 5 um wide run
+every 100 um across the core, TopMetal1 vertical and TopMetal2 horizontal.
+The standard cell rows have Metal1 followpins, reached from TopMetal1 through
+a via stack of at most four cut columns under each stripe, which carries a
+rail's current with little drop and leaves the Metal2 to Metal4 tracks mostly
+free. Signals route on Metal2 to Metal5.
+
+Metal5 carries supply only over the SRAMs. Their supplies are upright Metal4
+bars over the full macro height, crossed by horizontal Metal5 stripes 2.5 um
+wide every 20 um that also connect up to TopMetal1. A Metal5 grid over the
+standard cells was tried first, and the grid tool then left Metal1 rails
+unconnected, because the Metal5 stripes blocked the via stacks. The cells are
+therefore fed from TopMetal1 directly through the via stack.
+
+13.2 Drop budget
+----------------
 
 The static drop limit is 2 % of the supply on each rail at 1.25 times the
 power of each workload. Static drop is linear in current, so the limit is
-1.6 % at the workload's power, judged on VDD and VSS separately. The two
-workloads are full-load traffic (bench run test=workload) and scan shift with
-random fill (bench run test=shift), because shift rather than traffic may set
-the grid. The stripe pitches are derived from the first power estimate of
-both workloads. The figures that set them are listed below.
+1.6 % of 1.2 V (19 mV) at the workload's own power, judged on VDD and VSS
+separately. The two workloads are full-load traffic (bench run test=workload)
+and scan shift with random fill (bench run test=shift), because shift rather
+than traffic may set the grid.
 
-=================================  =====================
-Figure                             Recorded
-=================================  =====================
-Power, full-load traffic           see the run record
-Power, shift with random fill      see the run record
-Metal5 and TopMetal stripe pitch   see the run record
-Worst static drop, each workload   see the run record
-=================================  =====================
+The stripe widths and pitches were set from a first power estimate made at
+the floorplan stage, before any power or IR analysis. Full-load traffic at
+118 MHz was estimated from about 5,000 flip-flops at 45 fJ per cycle, the
+clock tree, 25,000 logic cells at 15 % activity and the SRAM accesses, at
+about 45 mW with margin (47 mA at 1.25 times that power). Shift with random
+fill clocks each flip-flop at 25 MHz and was estimated at about 13 mW. Both
+assume more flip-flops and cells than the netlist holds (3,271 flip-flops and
+about 17,300 logic cells, section 3.4). For the traffic estimate, over a core
+of 1.6 by 1.9 mm, the TopMetal mesh was estimated to drop about 2 mV across
+the core and the rings about 3 mV between pads, so about 5 mV against the
+19 mV limit, with the Metal1 rails adding under 0.1 mV. These figures are
+listed below. All of them are estimates, and no IR analysis has been run
+yet.
+
+=================================  =========================================  ===================
+Figure                             Value                                      Source
+=================================  =========================================  ===================
+Power, full-load traffic           about 45 mW                                estimate, floorplan
+Power, shift with random fill      about 13 mW                                estimate, floorplan
+TopMetal1 and TopMetal2 stripes    5 um every 100 um                          as built
+Metal5 stripes over the SRAMs      2.5 um every 20 um                         as built
+Static drop, full-load traffic     about 5 mV of 19 mV                        estimate, floorplan
+Static drop, shift                 not estimated                              none
+=================================  =========================================  ===================
 
 
 14 Sign-off configuration
@@ -770,19 +915,37 @@ The level is ``bologna``. Its configuration ``signoff/bologna.toml`` includes
 the locked limits ``signoff/bologna.limits.toml``. The modes are func (the
 main mode), shift, capture and bist, each with its constraint file. Port
 budgets use the pin edge, as at any pad. The IR drop of the shift workload is
-judged by a variant of the same configuration whose power settings name the
-shift mode and the shift run, with the same limits.
+to be judged by a variant of the same configuration whose power settings name
+the shift mode and the shift run, with the same limits. That variant does not
+exist yet.
 
-The project's scripts cover the targets that ``signoff`` does not
-measure:
+The project's scripts cover the targets that ``signoff`` does not measure.
+They are listed below with the script that covers each, where one exists.
 
-* starting utilization and the floorplan rules of section 12
-* hold buffer area under 8 % of cell area
-* board clock insertion delay and skew for each domain and each group clock
-* pad count and sides
-* chains and groups (16 chains, lengths within one, a quarter of each chain
-  in each group, order 3, 2, 1, 0)
-* a scan shift simulation through every chain on the final netlist
-* a four-state reset simulation in Icarus, in which no control output is
-  unknown after reset
-* memory BIST on the final netlist
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Target
+     - Script
+   * - Starting utilization and the floorplan rules of section 12
+     - ``scripts/check_floorplan.py``
+   * - Pad count and sides
+     - ``scripts/check_floorplan.py``
+   * - Scan flip-flops (all but the two of the phase counter)
+     - ``scripts/check_floorplan.py``
+   * - Hold buffer area under 8 % of cell area
+     - not written yet
+   * - Board clock insertion delay and skew for each domain and each group
+       clock
+     - not written yet
+   * - Chains and groups (16 chains, lengths within one, a quarter of each
+       chain in each group, order 3, 2, 1, 0)
+     - not written yet
+   * - Scan shift simulation through every chain on the final netlist
+     - not written yet
+   * - Four-state reset simulation in Icarus, in which no control output is
+       unknown after reset
+     - not written yet
+   * - Memory BIST on the final netlist
+     - not written yet

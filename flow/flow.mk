@@ -102,5 +102,5 @@ floorplan-check-cases: place
 	done
 
 place-images: place
-	IMAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_DIR=$(FLOW_WORK)/images \
+	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_SOURCE_DIR)/images.tcl
