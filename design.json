@@ -70,7 +70,8 @@
       "+test=bist +sram_fault=glane2ulanebuffer@70000,goutput1uoutputbuffer@70000,glane0ulanebuffer@180000,glane1ulanebuffer@180000,glane3ulanebuffer@180000,goutput0uoutputbuffer@180000 +bist_mask1=24 +bist_mask2=3F +slots=8",
       "+test=shift +slots=8",
       "+test=random +slots=8",
-      "+test=protocol +slots=8"
+      "+test=protocol +slots=8",
+      "+test=capture +slots=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,8 +72,12 @@ module bologna_tb;
   logic scan_enable_pin;
   logic bist_mode_pin;
 
+  // board_clk_pin also paces the lane and host models; the chip's pin is
+  // held low in shift and capture, where the chip does not use it
+  bit         board_clk_on;
+
   wire        core_clk    = core_clk_pin;
-  wire        board_clk   = board_clk_pin;
+  wire        board_clk   = board_clk_pin & board_clk_on;
   wire        rst_n       = rst_n_pin;
   wire        test_mode   = test_mode_pin;
   wire        scan_enable = scan_enable_pin;
@@ -95,11 +99,22 @@ module bologna_tb;
   wire        spi_mosi;
   wire        spi_miso;
 
+  // rst_n falls at 1 ns with spi_cs_n low, before any clock edge. The SPI
+  // target's reset then falls as well, so its flip-flops are reset in a
+  // simulation that starts from random values, where a reset held low from
+  // time zero gives no edge and spi_sck does not run.
   initial begin
-    rst_n_pin       = 1'b0;
+    rst_n_pin       = 1'b1;
     test_mode_pin   = 1'b0;
     scan_enable_pin = 1'b0;
     bist_mode_pin   = 1'b0;
+    board_clk_on    = 1'b1;
+    #(0.5);
+    u_spi.hold_select(1);
+    #(0.5);
+    rst_n_pin = 1'b0;
+    #(0.2);
+    u_spi.hold_select(0);
   end
 
   bologna dut (
@@ -232,12 +247,17 @@ module bologna_tb;
     previous_last_time  = seen.last_time;
   endfunction
 
+  // The model follows the lanes only where it can predict the frames
+  bit model_on;
+
   always @(posedge board_clk_pin) begin
-    forward_started(u_lane0.started);
-    forward_started(u_lane1.started);
-    forward_started(u_lane2.started);
-    forward_started(u_lane3.started);
-    u_model.advance($realtime);
+    if (model_on) begin
+      forward_started(u_lane0.started);
+      forward_started(u_lane1.started);
+      forward_started(u_lane2.started);
+      forward_started(u_lane3.started);
+      u_model.advance($realtime);
+    end
     while (u_host.done.size() > 0) begin
       handle_frame(u_host.done.pop_front());
     end
@@ -371,6 +391,16 @@ module bologna_tb;
     u_spi.edge8_of.delete(ticket);
     u_spi.edge24_of.delete(ticket);
   endtask
+
+  // Time from the start of a write to its 24th edge, and from the 24th edge
+  // of a write to that of a write queued right behind it
+  function automatic realtime write_lead_ns();
+    return u_spi.select_ns + 46.0 * u_spi.half_ns;
+  endfunction
+
+  function automatic realtime write_spacing_ns();
+    return u_spi.deselect_ns + u_spi.cs_high_ns + write_lead_ns();
+  endfunction
 
   // Write with optional extra clocks, which the chip must ignore
   task automatic spi_write(logic [6:0] address, logic [15:0] value, int extra_edges, output realtime edge24);
@@ -553,6 +583,7 @@ module bologna_tb;
   initial begin
     realtime limit_ns;
     errors              = 0;
+    model_on            = 1;
     frames_seen         = 0;
     measuring           = 0;
     drain_cycles        = 0;

@@ -123,7 +123,7 @@ task automatic test_resets();
   chirp(16'h0C01, 30, base + 300, 4'b0111, 2);
   chirp(16'h0C02, 30, base + 560, 4'hF, 2);
   chirp(16'h0C03, 30, base + 830, 4'b1110, 2);
-  wait_time(time_of_edge(base + 950) - 2350.0);
+  wait_time(time_of_edge(base + 950) - write_lead_ns());
   frames_before = u_host.cut_count;
   soft_reset_set(16'h001F);
   edge24 = last_edge24;
@@ -134,7 +134,7 @@ task automatic test_resets();
   // Release with lanes 1 to 3 in mid-packet as the reset ends: their next
   // packets follow after one low cycle, and lane 0 starts at the first edge
   // that must be taken
-  clear24 = edge24 + 2550.0;
+  clear24 = edge24 + write_spacing_ns();
   after   = edge_at_or_after(clear24 + 5 * core_period) + 4;
   send(good_packet(0, 16'h0C10, 4), after);
   send(good_packet(1, 16'h0C10, 4), lane_free(1));
@@ -165,10 +165,10 @@ task automatic test_resets();
   chirp(16'h0D02, 1, base, 4'hF, 1);
   chirp(16'h0D03, 1, base + 30, 4'b0111, 1);
   send(good_packet(3, 16'h0D03, 10), base + 30);
-  wait_time(time_of_edge(base + 70) - 2350.0);
+  wait_time(time_of_edge(base + 70) - write_lead_ns());
   soft_reset_set(16'h002F);
   edge24  = last_edge24;
-  clear24 = edge24 + 2550.0;
+  clear24 = edge24 + write_spacing_ns();
   after   = edge_at_or_after(clear24 + 5 * core_period) + 4;
   soft_reset_clear(16'h000F);
   u_host.ready_mode = u_host.READY_HIGH;
@@ -305,6 +305,27 @@ task automatic test_errors();
   send(good_packet(3, 16'h200D, 4), base + 120);
   wait_quiet(1000);
 
+  // A packet cut after its first payload word, whose header is the last of
+  // four served: the cut end arrives before the grant and must wait in the
+  // FIFO. Lane l is made last in round-robin order by serving it alone just
+  // before. Its error is counted before any later packet of the lane.
+  note("cut packet behind three headers");
+  reg_write(ADDR_TIMEOUT, 16'h0018);
+  for (int lane = 0; lane < 4; lane++) begin
+    base = board_edge + 10;
+    chirp(16'h2010 + 16'(2 * lane), 2, base, 4'hF & ~(4'b0001 << lane), 1);
+    send(good_packet(lane, 16'h2010 + 16'(2 * lane), 2), base + 20);
+    base = base + 80;
+    chirp(16'h2011 + 16'(2 * lane), 3, base, 4'hF & ~(4'b0001 << lane), 0);
+    packet = good_packet(lane, 16'h2011 + 16'(2 * lane), 3);
+    packet.words = packet.words[0:1];
+    send(packet, base);
+    wait_edge(base + 40);
+    check_counter(COUNTER_ERRORS + lane);
+    wait_quiet(1000);
+  end
+  reg_write(ADDR_TIMEOUT, 16'h0040);
+
   check_counters();
   check_slot_status();
 endtask
@@ -313,9 +334,11 @@ endtask
 // Slot protocol: timeouts, erasures, late packets, busy slots
 // ============================================================================
 task automatic test_slots();
-  longint     base;
-  lane_packet packet;
+  longint      base;
+  lane_packet  packet;
   logic [15:0] value;
+  logic [15:0] number;
+  int          opener;
   realtime     edge8;
 
   start_chip(16'h0040);
@@ -337,24 +360,37 @@ task automatic test_slots();
   chirp(16'h0001, 3, base + 180, 4'hF, 2);
   wait_quiet(1500);
 
-  // host_ready low: both buffers fill, every slot closes and waits, and the
-  // next chirp finds no free slot
-  note("host_ready held low, all slots busy");
-  u_host.ready_mode = u_host.READY_LOW;
-  base = board_edge + 10;
-  for (int number = 0; number < slots + 2; number++) begin
-    chirp(16'h3100 + 16'(number), 8, base + 100 * number, 4'hF, 2);
+  // Every slot in turn: with host_ready low both buffers fill, and each
+  // later chirp takes the next slot while the ones below wait closed. The
+  // lane that opens a slot moves from slot to slot, the others follow it
+  // three cycles apart, and the length of every lane changes from chirp to
+  // chirp. The chirp after the last slot finds none free. The second sweep
+  // moves the opening lane by two.
+  for (int sweep = 0; sweep < 2; sweep++) begin
+    note($sformatf("every slot in turn, host_ready held low, sweep %0d", sweep));
+    u_host.ready_mode = u_host.READY_LOW;
+    base   = board_edge + 10;
+    number = 16'h3100 + 16'(32 * sweep);
+    chirp(number, 2, base, 4'hF, 2);
+    chirp(number + 16'd1, 2, base + 60, 4'hF, 2);
+    base = base + 140;
+    for (int slot = 0; slot < slots; slot++) begin
+      opener = (slot + 2 * sweep) % 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        send(good_packet(lane, number + 16'd2 + 16'(slot), 1 + (5 * slot + 3 * lane) % 8),
+             base + 100 * slot + 3 * ((lane - opener + 4) % 4));
+      end
+    end
+    chirp(number + 16'd2 + 16'(slots), 2, base + 100 * slots, 4'hF, 2);
+    wait_edge(base + 100 * slots + 40);
+    check_slot_status();
+    reg_read(ADDR_SLOT_STATUS, value, edge8);
+    if (value != 16'((1 << slots) - 1)) begin
+      fail($sformatf("SLOT_STATUS %04h with every slot waiting", value));
+    end
+    u_host.ready_mode = u_host.READY_HIGH;
+    wait_quiet(4000);
   end
-  chirp(16'h3100 + 16'(slots + 2), 8, base + 100 * (slots + 2), 4'hF, 2);
-  wait_edge(base + 100 * (slots + 3) + 40);
-  check_slot_status();
-  reg_read(ADDR_SLOT_STATUS, value, edge8);
-  if (value != 16'((1 << slots) - 1)) begin
-    fail($sformatf("SLOT_STATUS %04h with every slot waiting", value));
-  end
-  wait_edges(500);
-  u_host.ready_mode = u_host.READY_HIGH;
-  wait_quiet(3000);
   chirp(16'h3110, 8, board_edge + 10, 4'hF, 2);
   wait_quiet(1000);
 
@@ -514,7 +550,7 @@ task automatic test_registers();
     packet.words[1] ^= 32'h0000_0010;
     send(packet, base);
     target = time_of_edge(base + 8 * 4) + step * 1.3 * core_period;
-    wait_time(target - 2350.0);
+    wait_time(target - write_lead_ns());
     reg_write(ADDR_ERRORS, 16'h0100 * 16'(step + 1));
     check_counter(COUNTER_ERRORS);
     wait_quiet(600);
@@ -582,22 +618,46 @@ endtask
 // ============================================================================
 // Memory BIST in bist mode
 // ============================================================================
-task automatic wait_host_valid(logic level, realtime limit_ns, string what);
+// host_valid is sampled 20 ns after each board edge, so the edge at which
+// it changed is known exactly; returns that edge's time
+task automatic wait_host_valid(logic level, realtime limit_ns, string what, output realtime seen);
   realtime deadline;
   deadline = $realtime + limit_ns;
-  while (host_valid !== level && $realtime < deadline) begin
+  seen     = 0.0;
+  forever begin
     @(posedge board_clk_pin);
+    seen = $realtime;
+    #(20.0);
+    if (host_valid === level || $realtime >= deadline) begin
+      break;
+    end
   end
   if (host_valid !== level) begin
     fail($sformatf("host_valid not %b within %0.0f ns: %s", level, limit_ns, what));
   end
 endtask
 
+// A march takes 5,155 core cycles from the cycle that takes its start until
+// done rises, and done reaches host_valid through two synchronizer stages
+// and the pin register, so host_valid cannot rise earlier than this after
+// the start request
+function automatic realtime march_ns();
+  return 5155.0 * func_core_period + 2.0 * board_period;
+endfunction
+
+task automatic check_march_time(realtime request, realtime seen, string what);
+  if (seen - request <= march_ns()) begin
+    fail($sformatf("BIST done at %0.1f ns after its start request, the march needs more than %0.1f ns: %s",
+                   seen - request, march_ns(), what));
+  end else begin
+    note($sformatf("BIST done seen %0.1f ns after its start request (earliest %0.1f ns)", seen - request, march_ns()));
+  end
+endtask
+
 // March started over SPI, with the mask of macros expected to fail
 task automatic bist_march(logic [15:0] fault_mask, bit restart, string what);
-  realtime march_ns;
   realtime start_time;
-  march_ns = 5120.0 * func_core_period;
+  realtime seen;
   reg_write(ADDR_BIST_CTRL, 16'h0001);
   start_time = last_edge24;
   check_reg(ADDR_BIST_STATUS, 16'h0001, {"BIST_STATUS after a start, ", what});
@@ -608,10 +668,8 @@ task automatic bist_march(logic [15:0] fault_mask, bit restart, string what);
     reg_write(ADDR_BIST_CTRL, 16'h0001);
     start_time = last_edge24;
   end
-  wait_host_valid(1'b1, march_ns * 1.5 + 3000.0, {"BIST done, ", what});
-  if ($realtime - start_time < march_ns) begin
-    fail($sformatf("BIST done %0.0f ns after its start, the march needs %0.0f ns: %s", $realtime - start_time, march_ns, what));
-  end
+  wait_host_valid(1'b1, march_ns() * 1.5 + 3000.0, {"BIST done, ", what}, seen);
+  check_march_time(start_time, seen, what);
   wait_edges(4);
   if (host_sof !== (fault_mask != 0) || host_data !== 16'h0000) begin
     fail($sformatf("host_sof %b host_data %04h after the march, %s", host_sof, host_data, what));
@@ -623,13 +681,12 @@ task automatic test_bist();
   logic [15:0] first_mask;
   logic [15:0] second_mask;
   realtime     start_time;
-  realtime     march_ns;
+  realtime     seen;
 
   first_mask  = 16'h0000;
   second_mask = 16'h0000;
   void'($value$plusargs("bist_mask1=%h", first_mask));
   void'($value$plusargs("bist_mask2=%h", second_mask));
-  march_ns = 5120.0 * func_core_period;
 
   u_model.configure(func_core_period, board_period, board_phase, slots);
   u_model.power_on();
@@ -648,10 +705,8 @@ task automatic test_bist();
   if (host_valid !== 1'b0 || host_sof !== 1'b0 || host_data !== 16'h0000) begin
     fail($sformatf("host pins %b/%b/%04h while BIST runs", host_valid, host_sof, host_data));
   end
-  wait_host_valid(1'b1, march_ns * 1.5 + 2000.0, "BIST done after reset");
-  if ($realtime - start_time < march_ns) begin
-    fail($sformatf("BIST done after %0.0f ns, the march needs %0.0f ns", $realtime - start_time, march_ns));
-  end
+  wait_host_valid(1'b1, march_ns() * 1.5 + 2000.0, "BIST done after reset", seen);
+  check_march_time(start_time, seen, "march after reset");
   wait_edges(4);
   if (host_sof !== 1'b0 || host_data !== 16'h0000) begin
     fail($sformatf("BIST fail %b, host_data %04h after a clean march", host_sof, host_data));
@@ -717,10 +772,13 @@ task automatic test_shift();
   u_model.power_on();
   u_host.checking = 0;
 
-  // Test mode is set while rst_n is low
+  // Test mode is set while rst_n is low; board_clk, spi_sck and spi_cs_n
+  // are held low
   #(100.0);
   test_mode_pin = 1'b1;
   core_period   = 10.0;
+  board_clk_on  = 1'b0;
+  u_spi.hold_select(1);
   #(200.0);
   rst_n_pin = 1'b1;
   #(200.0);
@@ -772,6 +830,32 @@ task automatic test_shift();
   $display("FIGURE shift_end_ns %0.1f", shift_end);
   note($sformatf("%0d shift cycles from %0.1f ns to %0.1f ns", rises, shift_start, shift_end));
 
+  // rst_n resets every register, the phase counter as well, so after a
+  // reset in mid-shift group 0 takes the first pad edge again. The reset
+  // falls two edges after a group 0 edge and lasts three edges.
+  note("rst_n in the middle of a shift");
+  @(posedge core_clk_pin);
+  @(negedge core_clk_pin);
+  rst_n_pin = 1'b0;
+  repeat (3) begin
+    @(negedge core_clk_pin);
+  end
+  #(2.0);
+  rst_n_pin = 1'b1;
+  @(posedge core_clk_pin);
+  previous_rise = $realtime;
+  #(0.5);
+  if (host_sof !== 1'b1) begin
+    fail("host_sof does not rise with the first core_clk edge after rst_n in shift");
+  end
+  for (int cycle = 0; cycle < 4; cycle++) begin
+    @(posedge host_sof);
+    if ($realtime - previous_rise < 39.9 || $realtime - previous_rise > 40.1) begin
+      fail($sformatf("host_sof rose %0.2f ns after the one before, after rst_n in shift", $realtime - previous_rise));
+    end
+    previous_rise = $realtime;
+  end
+
   // Leave test mode under rst_n and check that traffic works
   @(negedge core_clk_pin);
   scan_enable_pin   = 1'b0;
@@ -785,6 +869,8 @@ task automatic test_shift();
   #(50.0);
   test_mode_pin = 1'b0;
   core_period   = func_core_period;
+  board_clk_on  = 1'b1;
+  u_spi.hold_select(0);
   #(200.0);
   u_host.checking      = 1;
   u_host.idle_required = 1;
@@ -800,6 +886,97 @@ task automatic test_shift();
   chirp(16'h6001, 10, board_edge + 200, 4'b1011, 2);
   wait_quiet(2000);
   check_counters();
+endtask
+
+// ============================================================================
+// Capture: test mode with scan_enable low, every flip-flop on core_clk
+// ============================================================================
+// With scan_enable held low the chip runs as one synchronous design on the
+// group clocks at the 50 ns capture period, and the lane and host models
+// are paced at that period. The memories are stopped in test mode, so a
+// frame is checked by its handshake and its length, not by its words.
+task automatic test_capture();
+  longint base;
+  int     halves[$];
+  int     expected[$];
+  int     lengths [4];
+  int     longest;
+  bit     watching;
+
+  model_on          = 0;
+  core_period       = 50.0;
+  board_period      = 50.0;
+  u_host.checking   = 0;
+  u_host.ready_mode = u_host.READY_HIGH;
+
+  // Test mode is set while rst_n is low, with board_clk, spi_sck and
+  // spi_cs_n held low
+  #(2.0);
+  test_mode_pin = 1'b1;
+  board_clk_on  = 1'b0;
+  u_spi.hold_select(1);
+  #(400.0);
+  if (host_valid !== 1'b0) begin
+    fail("host_valid is not low while rst_n is low in capture");
+  end
+
+  // rst_n rises 10 ns after a core_clk edge, inside the input window
+  @(posedge core_clk_pin);
+  #(10.0);
+  rst_n_pin = 1'b1;
+  wait_edges(4);
+
+  // Transfers seen at the host pins, counted per host_sof
+  watching = 1;
+  fork
+    begin
+      while (watching) begin
+        @(posedge board_clk_pin);
+        #(38.0);
+        if (host_valid === 1'b1 && host_ready === 1'b1) begin
+          if (host_sof === 1'b1) begin
+            halves.push_back(1);
+          end else if (halves.size() == 0) begin
+            fail("a half is transferred before the first host_sof in capture");
+          end else begin
+            halves[$]++;
+          end
+        end else if (halves.size() > 0 && halves.size() <= expected.size() &&
+                     halves[$] < expected[halves.size() - 1]) begin
+          fail($sformatf("host_valid low after %0d halves of a %0d-half frame in capture",
+                         halves[$], expected[halves.size() - 1]));
+        end
+      end
+    end
+  join_none
+
+  // Two chirps on all lanes, the second with a length per lane
+  note("two chirps at the capture period");
+  base = board_edge + 10;
+  chirp(16'h6100, 3, base, 4'hF, 1);
+  expected.push_back(2 * (4 * 3 + 4));
+  lengths = '{2, 5, 1, 4};
+  longest = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    send(good_packet(lane, 16'h6101, lengths[lane]), base + 100 + 2 * lane);
+    if (lengths[lane] > longest) begin
+      longest = lengths[lane];
+    end
+  end
+  expected.push_back(2 * (4 * longest + 4));
+  wait_edge(base + 400);
+  watching = 0;
+  wait_edges(2);
+
+  if (halves.size() != expected.size()) begin
+    fail($sformatf("%0d frames seen in capture, %0d expected", halves.size(), expected.size()));
+  end
+  for (int frame = 0; frame < halves.size() && frame < expected.size(); frame++) begin
+    if (halves[frame] != expected[frame]) begin
+      fail($sformatf("frame %0d in capture has %0d halves, %0d expected", frame, halves[frame], expected[frame]));
+    end
+  end
+  note($sformatf("%0d frames in capture", halves.size()));
 endtask
 
 // ============================================================================
@@ -1039,6 +1216,9 @@ task automatic run_test(string name);
     end
     "random": begin
       test_random();
+    end
+    "capture": begin
+      test_capture();
     end
     "protocol": begin
       test_protocol();

@@ -14,7 +14,8 @@ module spi_driver (
 
   // A transfer of `edges` clocks sends bits[edges-1] first. miso is read
   // at edges data_from to data_from + 15 (none when 0) and must be 0 at
-  // every other edge.
+  // every other edge. spi_cs_n falls 70 ns before the first rising edge and
+  // rises 20 ns after the last one, inside the windows of the pin timing.
   typedef struct {
     logic [63:0] bits;
     int          edges;
@@ -29,6 +30,8 @@ module spi_driver (
   int          completed;
 
   realtime half_ns;
+  realtime select_ns;
+  realtime deselect_ns;
   realtime cs_high_ns;
   realtime last_cs_rise;
   realtime edge8;
@@ -40,6 +43,8 @@ module spi_driver (
     cs_n          = 1'b1;
     mosi          = 1'b0;
     half_ns       = 50.0;
+    select_ns     = 70.0;
+    deselect_ns   = 20.0;
     cs_high_ns    = 100.0;
     last_cs_rise  = -1000.0;
     edge8         = 0.0;
@@ -48,6 +53,12 @@ module spi_driver (
     issued        = 0;
     completed     = 0;
   end
+
+  // The tester holds spi_cs_n low in shift and capture
+  function automatic void hold_select(bit low);
+    cs_n         = !low;
+    last_cs_rise = $realtime;
+  endfunction
 
   function automatic int submit(logic [63:0] bits, int edges, int data_from);
     spi_request item;
@@ -74,7 +85,7 @@ module spi_driver (
       end
       cs_n = 1'b0;
       mosi = item.bits[item.edges - 1];
-      #(half_ns);
+      #(select_ns);
       for (int index = 1; index <= item.edges; index++) begin
         sck = 1'b1;
         if (index == 8) begin
@@ -89,16 +100,20 @@ module spi_driver (
           errors++;
           $display("BENCH FAIL %0t spi: miso is %b at edge %0d outside the read data", $realtime, miso, index);
         end
-        #(half_ns);
-        sck = 1'b0;
-        #(5.0);
-        if (index < item.edges) begin
+        if (index == item.edges) begin
+          #(deselect_ns);
+          cs_n         = 1'b1;
+          last_cs_rise = $realtime;
+          #(half_ns - deselect_ns);
+          sck = 1'b0;
+        end else begin
+          #(half_ns);
+          sck = 1'b0;
+          #(5.0);
           mosi = item.bits[item.edges - 1 - index];
+          #(half_ns - 5.0);
         end
-        #(half_ns - 5.0);
       end
-      cs_n         = 1'b1;
-      last_cs_rise = $realtime;
       answers[completed]   = received;
       edge8_of[completed]  = edge8;
       edge24_of[completed] = edge24;
