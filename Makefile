@@ -15,11 +15,11 @@ include flow/flow.mk
 all: place
 
 # ----------------------------------------------------------------------------
-# Continuous integration: bench with mutants, placement, early sign-off and
-# the floorplan rules
+# Continuous integration: bench with mutants, placement, early sign-off, the
+# floorplan rules and the scan chains
 # ----------------------------------------------------------------------------
 
-ci: mutants place floorplan-check floorplan-check-cases early
+ci: mutants place floorplan-check floorplan-check-cases chain-check chain-check-cases shift-sim early
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench

@@ -112,6 +112,7 @@ export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
 # Timing repair

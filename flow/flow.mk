@@ -41,7 +41,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SOURCE_DIR)/config.mk \
                         $(FLOW_SOURCE_DIR)/channels.tcl \
                         $(FLOW_SOURCE_DIR)/pdn.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_SOURCE_DIR)/config.mk \
-                        $(FLOW_SOURCE_DIR)/place_check.tcl
+                        $(FLOW_SOURCE_DIR)/place_check.tcl \
+                        $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 
 # A stage is redone when the hash of its inputs, chained to the hash of the
 # stage before, differs from its stamp. Synthesis also hashes the tool
@@ -100,6 +101,32 @@ floorplan-check-cases: place
 	  fi; \
 	  echo "$$(basename $$case): fails as expected"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Scan chains of the placed design
+# -----------------------------------------------------------------------------
+
+.PHONY: chain-check chain-check-cases shift-sim
+
+FLOW_CHAIN_CHECK = openroad -python -exit $(FLOW_PROJECT)/scripts/check_chains.py
+
+chain-check: place
+	$(FLOW_CHAIN_CHECK)
+
+# Each bad input must make the check fail with its own message
+chain-check-cases: place
+	@for case in $(FLOW_PROJECT)/tests/cases/chains/*.py; do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if $(FLOW_CHAIN_CHECK) --case $$case > $(FLOW_WORK)/chain_case.log 2>&1; then \
+	    echo "$$(basename $$case): check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" $(FLOW_WORK)/chain_case.log; then \
+	    echo "$$(basename $$case): check failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
+
+shift-sim: place
+	python3 $(FLOW_PROJECT)/scripts/shift_sim.py --work $(FLOW_WORK)/shift
 
 place-images: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \

@@ -62,6 +62,24 @@ func SDC, worst endpoint       not run     slot tracker ``length_q``
 Starting utilization           52.98 %     52.98 %
 =============================  ==========  =========
 
+The worst func path, from the report of the database after detailed
+placement, is shown below with its middle cut::
+
+    Startpoint: u_core.u_control_regs.control[2]$_DFFE_PN1P_
+    Endpoint: u_core.u_slot_tracker.length_q[164]$_DFFE_PN0P_
+         0.47    0.47 ^ u_core.u_control_regs.control[2]$_DFFE_PN1P_/Q
+         ...
+         1.51    5.17 ^ _18437_/Y (sg13g2_nor4_1)
+         ...
+         0.10    7.84 v _28898_/Y (sg13g2_o21ai_1)
+                 7.81   data required time
+                -7.84   data arrival time
+                -0.02   slack (VIOLATED)
+
+It runs from a lane enable through the tracker's close condition into its
+length table, and its largest step is an unsized four-input NOR with a
+1.71 ns slew, which timing repair after the tree is expected to size.
+
 The func figure is within 5 % of the 8.474 ns period. The worst func paths
 run from the tracker's verdict compare into its length table. The host
 outputs have 6.33 ns of slack before any clock tree exists.

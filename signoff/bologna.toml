@@ -55,3 +55,12 @@ sdc  = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the chain ends drive the kept scan-out buffers"
