@@ -17,31 +17,33 @@ east side.
 ## Status
 
 The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through detailed placement are in place; the chip
-has not yet been through clock tree synthesis, routing or a whole
-`signoff` run. RTL is not frozen.
+constraints, scan chains and the flow through detailed placement are in
+place. The chip has not yet been through clock tree synthesis, routing or a
+whole `signoff` run, and the RTL is not frozen.
 
 The table below gives each target of the requirements against its measured
-result. Figures come from commit 3643e96 unless the row says otherwise.
+result, with the run and commit that each figure comes from.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.474 ns, WNS >= 0 | WNS -0.02 ns after detailed placement, ideal clocks | run 02 | open: no tree, not routed |
+| Core clock, func, slow corner with OCV | 8.474 ns, WNS >= 0 | WNS -0.09 ns after detailed placement, ideal clocks | run 03, 604ce7f | open: no tree, not routed |
 | Hold, slow and fast, every mode | >= 0 | not measured | none | open |
-| Static IR drop per rail, traffic and shift | 2 % at 1.25 x power | about 5 mV of 19 mV, floorplan estimate | run 02 | open: no grid analysis |
-| Host port output, 8 pF | 26 ns output delay | 6.33 ns slack, ideal clocks | run 02 | open |
+| Static IR drop per rail, traffic and shift | 2 % at 1.25 x power | about 5 mV of 19 mV, an estimate at the floorplan | run 02, 3643e96 | open: no analysis |
+| Host port output, 8 pF | 26 ns output delay | 6.24 ns slack, ideal clocks | run 03, 604ce7f | open |
 | Host and lane input hold | 2 ns | not measured | none | open |
 | Board clock insertion | < 3.5 ns | no tree yet | none | open |
 | Skew per domain | < 0.6 ns | no tree yet | none | open |
 | Hold buffers | < 8 % of cell area | not measured | none | open |
-| Starting utilization | 53 % | 52.98 % | run 02 | closed |
-| Pads, sides | 67, as planned | 67, checked | run 02 | closed |
-| Cells | about 30,000 | 17,260 logic cells at SLOTS 8 (14,803 at 4) | run 01 | planned size corrected |
-| Lost packets at full load | 0 | 0 | bench test=workload | closed |
-| Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload | closed |
-| Mutants caught | 26 of 30, 14 of 20 | 22 of 30, 15 of 20 | signoff mutants | open |
-| Scan chains | 16, balanced, 4 groups | not stitched | none | open |
-| Slot protocol models | pass | both pass | make model | closed |
+| Starting utilization | 53 % | 52.98 % | run 02, 3643e96 | closed |
+| Pads, sides | 67, as planned | 67, checked | run 02, 3643e96 | closed |
+| Cells | about 30,000 | 17,260 logic cells at SLOTS 8 (14,803 at 4) | run 01, 2ca152f | planned size corrected |
+| Lost packets at full load | 0 | 0 | bench test=workload, 2d5ed4f | closed |
+| Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload, 2d5ed4f | closed |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (second draw 26, 17) | signoff mutants, 2d5ed4f | open, listed |
+| Coverage | 90 % lines and branches | 99.8 % lines, 99.4 % branches | signoff coverage, 2d5ed4f | not yet in CI |
+| Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 03, 604ce7f | closed at placement |
+| Scan shift simulation | every chain | 6,587 bits, no error, zero delay | run 03, 604ce7f | placed netlist only |
+| Slot protocol models | pass | both pass, 39 s and 131 s | make model, 2ca152f | closed |
 
 Open items that the sign-off command will judge stand in `signoff/pending`.
 
@@ -52,9 +54,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the bench and its mutants under `signoff` (`--only
-lock,design,bench,mutants`), the flow through detailed placement, the
-floorplan check with its bad inputs, and `signoff run --early` on the
-placed database.
+lock,design,bench,mutants`), the flow through detailed placement with scan
+stitching, the floorplan check and the chain check with their bad inputs,
+the scan shift simulation on the placed netlist, and `signoff run --early`
+on the placed database. From a clean checkout it took 7.5 minutes on 8
+threads (commit 604ce7f).
 
 Other targets:
 
@@ -63,6 +67,7 @@ Other targets:
 | `make bench` | the testbench under `signoff` |
 | `make place` | synthesis, floorplan, placement (ORFS, 8 threads) |
 | `make place-images` | pictures of the placed chip |
+| `make chain-check`, `make shift-sim` | chain check and shift simulation on the placed database |
 | `make model` | the two Murphi models of the slot protocol (installs rumur) |
 | `make tracker-unit` | the slot tracker's unit bench |
 
