@@ -878,6 +878,14 @@ edge of ``shift_clk3``, and scan-out is valid 16 ns before the next edge of
 ``shift_clk0``. In capture ``core_clk`` runs at 20 MHz to all flip-flops,
 and ``scan_enable`` and the other inputs are timed at 40 % of its period.
 
+While ``test_mode`` is 1 and ``scan_enable`` is 0, all four group gates are
+open and every branch runs on ``core_clk``, so the chip works as one
+synchronous design at the capture period. Lane pins are sampled and frames
+leave on ``core_clk`` edges, with the framing and ``host_sof`` of section 3.
+The memories are disabled, so the payload words of such a frame are
+undefined. A pulse on ``rst_n`` during shift clears the phase counter, and
+group 0 shifts at the first ``core_clk`` edge after ``rst_n`` rises.
+
 The chains, their lengths and their order through the groups are given in
 section 10 (Scan) of the specification.
 
