@@ -120,3 +120,14 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 
 export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+
+# Each stage from the clock tree on keeps its settings in a file of its own,
+# which that stage hashes, so that a change there restarts the flow at that
+# stage and no earlier.
+include $(FLOW_DIR)/config_cts.mk
+include $(FLOW_DIR)/config_route.mk
+include $(FLOW_DIR)/config_finish.mk

@@ -43,12 +43,23 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SOURCE_DIR)/config.mk \
 FLOW_PLACE_INPUTS     = $(FLOW_SOURCE_DIR)/config.mk \
                         $(FLOW_SOURCE_DIR)/place_check.tcl \
                         $(FLOW_SOURCE_DIR)/scan_stitch.tcl
+FLOW_CTS_INPUTS       = $(FLOW_SOURCE_DIR)/config_cts.mk \
+                        $(FLOW_SOURCE_DIR)/cts_prepare.tcl \
+                        $(FLOW_SOURCE_DIR)/cts_balance.tcl \
+                        $(FLOW_SOURCE_DIR)/cts_repair.tcl \
+                        $(FLOW_SOURCE_DIR)/clock_report.tcl
+FLOW_GRT_INPUTS       = $(FLOW_SOURCE_DIR)/config_route.mk
+FLOW_ROUTE_INPUTS     = $(FLOW_SOURCE_DIR)/config_route.mk
+FLOW_FINAL_INPUTS     = $(FLOW_SOURCE_DIR)/config_finish.mk
+FLOW_GDS_INPUTS       = $(FLOW_SOURCE_DIR)/config_finish.mk \
+                        $(FLOW_SOURCE_DIR)/fill.py
 
 # A stage is redone when the hash of its inputs, chained to the hash of the
 # stage before, differs from its stamp. Synthesis also hashes the tool
 # versions. File dates are never consulted, so a fresh checkout rebuilds
 # nothing that a cached build folder already holds.
-# $(1) stage, $(2) previous stage or empty, $(3) input files, $(4) ORFS targets
+# $(1) stage, $(2) previous stage or empty, $(3) input files, $(4) ORFS targets,
+# $(5) a command run after them, if any
 define flow-stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { [ -z "$(2)" ] || cat $(FLOW_STAMPS)/$(2).sha256; \
@@ -62,6 +73,7 @@ define flow-stage
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1).sha256; \
 	  $(ORFS) $(4) || exit 1; \
+	  $(if $(5),$(5) || exit 1;) \
 	  echo "$$hash" > $(FLOW_STAMPS)/$(1).sha256; \
 	fi
 endef
@@ -70,7 +82,8 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-cases place-images
+.PHONY: synth floorplan place cts grt route final gds
+.PHONY: floorplan-check floorplan-check-cases place-images timing-report layout-image
 
 synth:
 	$(call flow-stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -80,6 +93,27 @@ floorplan: synth
 
 place: floorplan
 	$(call flow-stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp)
+
+cts: place
+	$(call flow-stage,cts,place,$(FLOW_CTS_INPUTS),do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call flow-stage,grt,cts,$(FLOW_GRT_INPUTS),do-5_1_grt)
+
+route: grt
+	$(call flow-stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow-stage,final,route,$(FLOW_FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# The flow merges the cell layouts into 6_1_merged.gds, and the seal ring,
+# the density fill and the pin shapes go into 6_final.gds after it.
+FLOW_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+               klayout -n sg13g2 -zz
+
+gds: final
+	$(call flow-stage,gds,final,$(FLOW_GDS_INPUTS),do-gds,$(FLOW_KLAYOUT) -r $(FLOW_SOURCE_DIR)/fill.py \
+	  -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_RESULTS)/6_final.gds)
 
 # -----------------------------------------------------------------------------
 # Checks and pictures of the placed design
@@ -100,6 +134,22 @@ floorplan-check-cases: place
 	    echo "$$(basename $$case): check failed without \"$$expect\""; exit 1; \
 	  fi; \
 	  echo "$$(basename $$case): fails as expected"; \
+	done
+
+# -----------------------------------------------------------------------------
+# Functional timing and clock arrivals of a stage, one corner a session
+# -----------------------------------------------------------------------------
+
+FLOW_REPORT_STAGE ?= 4_cts
+FLOW_REPORT_MODE  ?= func
+
+timing-report:
+	@for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_STAGE=$(FLOW_REPORT_STAGE) REPORT_MODE=$(FLOW_REPORT_MODE) \
+	  REPORT_SDC=$(FLOW_PROJECT)/constraints/$(FLOW_REPORT_MODE).sdc \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner > /dev/null || exit 1; \
+	  sed -n 1,10p $(FLOW_WORK)/reports/ihp-sg13g2/bologna/base/timing_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner.txt; \
 	done
 
 # -----------------------------------------------------------------------------
@@ -127,6 +177,12 @@ chain-check-cases: place
 
 shift-sim: place
 	python3 $(FLOW_PROJECT)/scripts/shift_sim.py --work $(FLOW_WORK)/shift
+
+# Picture of the final layout, from the GDS with seal ring and fill
+layout-image:
+	mkdir -p $(FLOW_WORK)/images
+	klayout -zz -r $(FLOW_SOURCE_DIR)/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(FLOW_WORK)/images/layout.png
 
 place-images: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \

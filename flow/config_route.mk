@@ -1,0 +1,7 @@
+# =============================================================================
+# config_route.mk
+# Global and detailed routing settings
+# =============================================================================
+
+# Decap cells break Metal1 spacing (M1.b) beside some cells
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,186 @@
+# =============================================================================
+# cts_repair.tcl
+# Tree balance, input delays, timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] cts_balance.tcl]
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Delay behind the scan enable and reset pads
+# -----------------------------------------------------------------------------
+
+# scan_enable reaches every scan flip-flop and, in test mode, rst_n every
+# reset pin. Both arrive from the pad with no input delay, and must hold past
+# the tree's 3 ns, so each gets one chain of delay cells beside its pad in
+# place of a delay cell at every flip-flop. The chain grows until the worst
+# hold or removal slack from the pin, at either corner, reaches the margin,
+# or until one more delay cell (0.6 ns at the slow corner) would eat the
+# setup slack. Repair takes what is left.
+# Whether the logic that an instance drives reaches a pad within a few
+# cells, without passing a register
+proc reaches_pad {inst depth} {
+  set frontier [list $inst]
+  set seen($inst) 1
+  while {$depth > 0 && [llength $frontier] > 0} {
+    set next {}
+    foreach cell $frontier {
+      if {[[$cell getMaster] isSequential]} {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [info exists seen($load_inst)]} {
+            continue
+          }
+          if {[[$load_inst getMaster] isPad]} {
+            return 1
+          }
+          set seen($load_inst) 1
+          lappend next $load_inst
+        }
+      }
+    }
+    set frontier $next
+    incr depth -1
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/4_input_delay.txt w]
+puts $report [format "%-12s %6s %10s %10s %10s" pin cells "hold ns" "setup ns" "before ns"]
+foreach port {scan_enable rst_n} {
+  set pad_output NULL
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad_output [[$iterm getInst] findITerm p2c]
+    }
+  }
+  if {$pad_output == "NULL"} {
+    utl::error FLW 954 "no pad behind $port"
+  }
+  set location [place_near $pad_output]
+
+  # The scan-out multiplexers take scan_enable straight from the pad, ahead
+  # of the chain, because capture leaves it only 10 ns from pad to
+  # host_data. They are the loads whose logic reaches a pad.
+  set fast_loads {}
+  if {$port == "scan_enable"} {
+    set nets [list [$pad_output getNet]]
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] != "SCE" && [reaches_pad $inst 8]} {
+          lappend fast_loads $iterm
+        }
+      }
+    }
+    foreach iterm $fast_loads {
+      $iterm disconnect
+      $iterm connect [$pad_output getNet]
+    }
+    estimate_parasitics -placement
+  }
+  set chain_loads {}
+  foreach iterm [[$pad_output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [lsearch $fast_loads $iterm] < 0} {
+      lappend chain_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+
+  set cells 0
+  while {1} {
+    set hold  1e9
+    set setup 1e9
+    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay min] {
+      set hold [expr {min($hold, [$path_end slack] * 1e9)}]
+    }
+    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max] {
+      set setup [expr {min($setup, [$path_end slack] * 1e9)}]
+    }
+    if {$cells == 0} {
+      set before $hold
+    }
+    if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 0.7 || $cells >= 12} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $chain_loads \
+      -location $location -buffer_name ${port}_delay_$cells -net_name ${port}_delay_net_$cells
+    estimate_parasitics -placement
+    incr cells
+  }
+  puts $report [format "%-12s %6d %10.3f %10.3f %10.3f" $port $cells $hold $setup $before]
+}
+close $report
+
+set file [open $::env(REPORTS_DIR)/4_input_delay.txt]
+puts [read $file]
+close $file
+
+# -----------------------------------------------------------------------------
+# Scan-out behind the forwarded clock
+# -----------------------------------------------------------------------------
+
+# In shift the tester reads host_data against the group 0 clock forwarded
+# on host_sof, which leaves through the same pads as the data. Launch and
+# forwarded clock then reach the pins within 0.1 ns of each other, and the
+# fast corner missed hold by 0.27 ns. Two delay cells behind each chain's
+# scan-out buffer (0.5 ns fast, 1.2 ns slow, against 16 ns of setup margin)
+# set the data after the clock. These constraints exist only in shift, so
+# the amount is fixed here and checked there.
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match *u_scan_out.u_cell [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach step {0 1} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
+      -buffer_name scan_out_delay_${index}_$step -net_name scan_out_delay_net_${index}_$step
+  }
+  incr index
+}
+puts "cts_repair: delay behind $index scan-out buffers"
+
+# The balanced tree before repair, for analysis
+orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# -----------------------------------------------------------------------------
+# Setup and hold at both corners
+# -----------------------------------------------------------------------------
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

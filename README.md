@@ -18,8 +18,12 @@ east side.
 
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints, scan chains and the flow through detailed placement are in
-place. The chip has not yet been through clock tree synthesis, routing or a
-whole `signoff` run, and the RTL is not frozen.
+place. Run 04 worked out the clock tree structure (group branches balanced
+to 0.59 ns of core skew, SRAM clock pins 0.8 ns early, board insertion near
+2.5 ns, all at the slow corner on the placed chip before scan stitching),
+and its stage scripts are in `flow/` (`make cts`), but the stage has not yet
+been judged end to end with timing repair. Routing, GDS and a whole
+`signoff` run have not been done, and the RTL is not frozen.
 
 The table below gives each target of the requirements against its measured
 result, with the run and commit that each figure comes from.
@@ -31,8 +35,8 @@ result, with the run and commit that each figure comes from.
 | Static IR drop per rail, traffic and shift | 2 % at 1.25 x power | about 5 mV of 19 mV, an estimate at the floorplan | run 02, 3643e96 | open: no analysis |
 | Host port output, 8 pF | 26 ns output delay | 6.24 ns slack, ideal clocks | run 03, 604ce7f | open |
 | Host and lane input hold | 2 ns | not measured | none | open |
-| Board clock insertion | < 3.5 ns | no tree yet | none | open |
-| Skew per domain | < 0.6 ns | no tree yet | none | open |
+| Board clock insertion | < 3.5 ns | 2.29 to 2.78 ns, slow corner, placement parasitics | run 04 | open: not routed |
+| Skew per domain | < 0.6 ns | core 0.59, board 0.49 ns, func, slow corner | run 04 | open: shift and fast not measured |
 | Hold buffers | < 8 % of cell area | not measured | none | open |
 | Starting utilization | 53 % | 52.98 % | run 02, 3643e96 | closed |
 | Pads, sides | 67, as planned | 67, checked | run 02, 3643e96 | closed |
