@@ -35,8 +35,8 @@ result, with the run and commit that each figure comes from.
 | Static IR drop per rail, traffic and shift | 2 % at 1.25 x power | about 5 mV of 19 mV, an estimate at the floorplan | run 02, 3643e96 | open: no analysis |
 | Host port output, 8 pF | 26 ns output delay | 6.24 ns slack, ideal clocks | run 03, 604ce7f | open |
 | Host and lane input hold | 2 ns | not measured | none | open |
-| Board clock insertion | < 3.5 ns | 2.29 to 2.78 ns, slow corner, placement parasitics | run 04 | open: not routed |
-| Skew per domain | < 0.6 ns | core 0.59, board 0.49 ns, func, slow corner | run 04 | open: shift and fast not measured |
+| Board clock insertion | < 3.5 ns | 2.29 to 2.78 ns, slow corner, placement parasitics | run 04, 3337bd9 | open: not routed |
+| Skew per domain | < 0.6 ns | core 0.59, board 0.49 ns, func, slow corner | run 04, 3337bd9 | open: shift and fast not measured |
 | Hold buffers | < 8 % of cell area | not measured | none | open |
 | Starting utilization | 53 % | 52.98 % | run 02, 3643e96 | closed |
 | Pads, sides | 67, as planned | 67, checked | run 02, 3643e96 | closed |
