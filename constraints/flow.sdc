@@ -33,28 +33,23 @@ if {$tree_built} {
   unset_disable_timing -from A1 -to X $branch_muxes
   unset_disable_timing -from A1 -to X $read_muxes
 
-  # The group clocks reach the board and SPI branches in test mode. Each gets
-  # a clock of its own at its multiplexer input, so that it can be kept apart
-  # from the pad clock on the other input.
-  create_generated_clock -name lanes01_test_clk -combinational -master_clock core_clk \
-    -source [get_ports core_clk] [get_pins $clock_control.u_lanes01_mux.u_cell/A1]
-  # Group 2 clock at the lanes 2 and 3 branch multiplexer
-  create_generated_clock -name lanes23_test_clk -combinational -master_clock core_clk \
-    -source [get_ports core_clk] [get_pins $clock_control.u_lanes23_mux.u_cell/A1]
-  # Group 0 clock at the host branch multiplexer
-  create_generated_clock -name host_test_clk -combinational -master_clock core_clk \
-    -source [get_ports core_clk] [get_pins $clock_control.u_host_mux.u_cell/A1]
-  # Group 1 clock at the SPI branch multiplexer
-  create_generated_clock -name spi_test_clk -combinational -master_clock core_clk \
-    -source [get_ports core_clk] [get_pins $clock_control.u_spi_mux.u_cell/A1]
+  # The group clocks reach the board and SPI branches in test mode, and are
+  # propagated there as core_clk itself. Generated clocks at the multiplexer
+  # inputs would, with both corners in one session, take the slow corner's
+  # latency up to the multiplexer at the fast corner too, and hold repair
+  # would then chase misses of a nanosecond that neither corner has.
 
-  set_clock_uncertainty -setup 0.255 [get_clocks *_test_clk]
-  set_clock_uncertainty -hold  0.050 [get_clocks *_test_clk]
-
-  # A branch carries either its pad clock or its group clock, never both
-  set_clock_groups -physically_exclusive \
-    -group [get_clocks {board_clk spi_sck}] \
-    -group [get_clocks {lanes01_test_clk lanes23_test_clk host_test_clk spi_test_clk}]
+  # A path launched on one multiplexer input and caught on the other exists
+  # in no mode. Between the branch registers it falls under the crossing
+  # bounds. The ports timed against a pad clock are kept from the group
+  # clock here.
+  set_false_path -from [get_clocks core_clk] -to [get_ports {host_valid host_sof spi_miso}]
+  # Board-timed inputs into the group clock, test mode only
+  set_false_path -from [get_clocks board_clk] -through [get_ports {lane?_frame host_ready}] \
+    -to [get_clocks core_clk]
+  # SPI-timed inputs into the group clock, test mode only
+  set_false_path -from [get_clocks spi_sck] -through [get_ports {spi_mosi spi_cs_n}] \
+    -to [get_clocks core_clk]
 
 } else {
 
@@ -89,16 +84,21 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
 # -----------------------------------------------------------------------------
 
 # The mode pins are static in every sign-off mode but capture, where
-# scan_enable is timed at 40 % of the capture period. Here scan_enable is
-# timed at 40 % of the functional core period, which covers that.
-# test_mode and bist_mode change only while rst_n holds the chip in reset, so
-# they are given the whole period. A later arrival would only steer repair
-# onto paths that never toggle in use.
+# scan_enable is timed at 40 % of the capture period and so has 30 ns. Its
+# hold in capture needs about 3 ns of delay behind the pad, which would not
+# fit in 60 % of the functional core period, so here it is given the whole
+# period, still far inside the 30 ns. test_mode and bist_mode change only
+# while rst_n holds the chip in reset, so they are given the whole period.
+# A later arrival would only steer repair onto paths that never toggle in use.
 set test_inputs [get_ports {test_mode scan_enable bist_mode}]
 
-set_input_delay -clock core_clk -max 3.4 [get_ports scan_enable]
-set_input_delay -clock core_clk -max 0.0 [get_ports {test_mode bist_mode}]
+set_input_delay -clock core_clk -max 0.0 $test_inputs
 set_input_delay -clock core_clk -min 0.0 $test_inputs
+
+# test_mode and bist_mode are constant in every sign-off mode, so their hold
+# checks here only exist in this file. Left in, they would draw hold
+# buffers onto a few hundred paths that never switch in use.
+set_false_path -hold -from [get_ports {test_mode bist_mode}]
 
 # test_mode and scan_enable select scan-out and the forwarded clock onto the
 # host pins. Those selects are timed in capture against the capture clock,
@@ -118,10 +118,4 @@ set_false_path -from [get_clocks core_clk] -to [get_ports host_data*]
 
 # In test mode the inputs change as late as the group clock edge at the pad
 # and are read by group-clocked registers, so their hold is kept here too.
-set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports lane?_data*]
-if {$tree_built} {
-  set_input_delay -clock lanes01_test_clk -min 0.0 -add_delay [get_ports {lane0_* lane1_*}]
-  set_input_delay -clock lanes23_test_clk -min 0.0 -add_delay [get_ports {lane2_* lane3_*}]
-  set_input_delay -clock host_test_clk    -min 0.0 -add_delay [get_ports host_ready]
-  set_input_delay -clock spi_test_clk     -min 0.0 -add_delay [get_ports spi_mosi]
-}
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {lane?_data* lane?_frame host_ready spi_mosi}]

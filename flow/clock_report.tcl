@@ -4,8 +4,11 @@
 # =============================================================================
 
 # Reads the loaded design with its clocks propagated, at one corner, and
-# counts rising-edge registers only. Each register and macro clock pin is assigned to the branch whose head
-# drives it through buffers alone: a clock gate, a multiplexer or a pad.
+# counts rising-edge registers only. The mode pins must be held by the
+# mode's constraints, or arrivals through a multiplexer select count as
+# clock arrivals. Each register and macro clock pin is assigned to the
+# branch whose head drives it through buffers alone: a clock gate, a
+# multiplexer or a pad.
 
 proc clock_branch_head {iterm} {
   while {1} {

@@ -97,6 +97,10 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # Keep-out around each SRAM, for access to its pins
 export MACRO_PLACE_HALO       = 4 4
 
+# Wire parasitics fitted to the routed extraction, for every estimate from
+# the floorplan on
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/rc.tcl
+
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 
@@ -118,7 +122,6 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 # Timing repair
 # -----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
 
 # -----------------------------------------------------------------------------

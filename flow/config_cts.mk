@@ -13,3 +13,10 @@ export CTS_BUF_DISTANCE       = 300
 # Balance, the constraints with the tree and the repair run in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# Repair margins, for the tree and global route stages. The routed
+# extraction read 0.36 ns less setup slack than the global route estimate
+# on the slot tracker's verdict paths, and up to 0.09 ns less hold slack at
+# the fast corner, so both stages repair with that much in hand.
+export SETUP_SLACK_MARGIN     = 0.4
+export HOLD_SLACK_MARGIN      = 0.15

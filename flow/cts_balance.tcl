@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] clock_report.tcl]
 
 set block   [ord::get_db_block]
-set core    [$block getCoreArea]
 set control u_core.u_clock_control
 
 # -----------------------------------------------------------------------------
@@ -92,9 +91,9 @@ foreach {k inst mterm} $::cts_held_pins {
 # Constraints with the tree built
 # -----------------------------------------------------------------------------
 
-# The port budgets count from the tree, and the test clocks at the branch
-# multiplexers exist only once it is built, so the constraints are read
-# again. Without them the group clocks would not pass the multiplexers.
+# The port budgets count from the tree, and the group clocks pass the
+# branch multiplexers only once it is built, so the constraints are read
+# again.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement

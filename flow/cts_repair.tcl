@@ -5,27 +5,6 @@
 
 source [file join [file dirname [info script]] cts_balance.tcl]
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-estimate_parasitics -placement
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# -----------------------------------------------------------------------------
-# Delay behind the scan enable and reset pads
-# -----------------------------------------------------------------------------
-
-# scan_enable reaches every scan flip-flop and, in test mode, rst_n every
-# reset pin. Both arrive from the pad with no input delay, and must hold past
-# the tree's 3 ns, so each gets one chain of delay cells beside its pad in
-# place of a delay cell at every flip-flop. The chain grows until the worst
-# hold or removal slack from the pin, at either corner, reaches the margin,
-# or until one more delay cell (0.6 ns at the slow corner) would eat the
-# setup slack. Repair takes what is left.
 # Whether the logic that an instance drives reaches a pad within a few
 # cells, without passing a register
 proc reaches_pad {inst depth} {
@@ -59,6 +38,70 @@ proc reaches_pad {inst depth} {
   }
   return 0
 }
+
+# The cells on paths from an instance to a pad, within a few cells and
+# without passing a register
+proc cone_to_pads {inst depth} {
+  set cone {}
+  set frontier [list $inst]
+  set seen($inst) 1
+  while {$depth > 0 && [llength $frontier] > 0} {
+    set next {}
+    foreach cell $frontier {
+      if {[[$cell getMaster] isSequential]} {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [info exists seen($load_inst)]} {
+            continue
+          }
+          set seen($load_inst) 1
+          if {![[$load_inst getMaster] isPad]} {
+            lappend next $load_inst
+          }
+        }
+      }
+      lappend cone $cell
+    }
+    set frontier $next
+    incr depth -1
+  }
+  set on_path {}
+  foreach cell $cone {
+    if {[reaches_pad $cell 8]} {
+      lappend on_path $cell
+    }
+  }
+  return $on_path
+}
+
+# Balanced tree legalized
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Delay behind the scan enable and reset pads
+# -----------------------------------------------------------------------------
+
+# scan_enable reaches every scan flip-flop and, in test mode, rst_n every
+# reset pin. Both arrive from the pad with no input delay, and must hold past
+# the tree's 3 ns, so each gets one chain of delay cells beside its pad in
+# place of a delay cell at every flip-flop. The chain grows until the worst
+# hold or removal slack from the pin, at either corner, reaches the margin,
+# or until one more delay cell (0.6 ns at the slow corner) would eat the
+# setup slack. Repair takes what is left.
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/4_input_delay.txt w]
@@ -100,6 +143,28 @@ foreach port {scan_enable rst_n} {
       $iterm disconnect
       $iterm connect [$pad_output getNet]
     }
+
+    # The flow constraints leave these selects untimed, and placement left
+    # them on unit-drive cells (1.3 ns short of capture's budget). Every
+    # cell between the pad and the host pads gets the strongest drive of
+    # its kind, up to four times.
+    set resized 0
+    foreach iterm $fast_loads {
+      foreach inst [cone_to_pads [$iterm getInst] 8] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_\w+)_([12])$} $master -> base drive]} {
+          continue
+        }
+        foreach stronger {4 2} {
+          if {$stronger > $drive && [llength [get_lib_cells */${base}_$stronger]] > 0} {
+            replace_cell [$inst getName] ${base}_$stronger
+            incr resized
+            break
+          }
+        }
+      }
+    }
+    puts "cts_repair: $resized scan-out select cells resized"
     estimate_parasitics -placement
   }
   set chain_loads {}
@@ -167,6 +232,16 @@ foreach inst [$block getInsts] {
   incr index
 }
 puts "cts_repair: delay behind $index scan-out buffers"
+
+# host_valid is read against the forwarded clock in shift too, straight from
+# its register, and missed hold by 0.21 ns at the fast corner. Two delay
+# cells go in front of its pad, against 3 ns of functional output margin.
+set pad_input [[$block findInst u_pad_host_valid] findITerm c2p]
+foreach step {0 1} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_pad_host_valid/c2p] \
+    -location [place_near $pad_input] \
+    -buffer_name host_valid_delay_$step -net_name host_valid_delay_net_$step
+}
 
 # The balanced tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb

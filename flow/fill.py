@@ -1,6 +1,6 @@
 # =============================================================================
 # fill.py
-# Seal ring, density fill and pin shapes of the GDS
+# Seal ring and density fill of the GDS
 # =============================================================================
 
 # Run as: klayout -n sg13g2 -zz -r fill.py -rd input=IN -rd output=OUT
@@ -40,20 +40,27 @@ die = top.bbox()
 
 # Cells of every kind keep their own front end, so the front-end fill goes
 # only outside their outlines, 1.1 um clear (AFil.c, GFil.d). Metal fill may
-# enter the standard cell rows where a layer is free, but never a macro or
-# a pad, whose own metal is not shown in full.
+# enter the standard cell rows and the I/O cells where a layer is free, as
+# the kit's own filler does, but never a bond pad, nor an SRAM below
+# Metal5, since its view lacks the bit-cell array that the real macro has
+# there. Metal5 and the top metals over an SRAM carry only the grid.
 outlines = db.Region()
-hard = db.Region()
+bond_pads = db.Region()
+macros = db.Region()
 for instance in top.each_inst():
     box = instance.bbox()
     outlines.insert(box)
-    cell = instance.cell
-    if cell.name.startswith("sg13g2_") and not cell.name.startswith("sg13g2_IO") \
-            and "Filler" not in cell.name and "Corner" not in cell.name:
-        continue
-    hard.insert(box)
+    if instance.cell.name.startswith("bondpad"):
+        bond_pads.insert(box)
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        macros.insert(box)
 outlines.merge()
-hard.merge()
+
+# The pad openings (dfpad) reach into the I/O cells. Metal fill stays 7.5 um
+# from them, past the 7 um exit length of Pad.fR.
+pad_openings = shapes(41, 0).sized(um(7.5))
+hard_low = (bond_pads + macros + pad_openings).merged()
+hard_high = (bond_pads + pad_openings).merged()
 
 # -----------------------------------------------------------------------------
 # Seal ring
@@ -89,7 +96,9 @@ front_open = inside - outlines.sized(um(1.1))
 chip_area = inside.area()
 
 
-def fill(region, cell_name, boxes, pitch_x, pitch_y, origin=None):
+# Every pattern starts from the die origin, so that each tile lies on the
+# 5 nm manufacturing grid.
+def fill(region, cell_name, boxes, pitch_x, pitch_y, origin=db.Point(0, 0)):
     cell = layout.create_cell(cell_name)
     footprint = db.Box()
     for (number, datatype), box in boxes:
@@ -108,13 +117,31 @@ def density(number):
 
 report = []
 
-# Activ tiles of 4.6 by 2.6 um with a 4.6 by 3.4 um GatPoly tile above
-# each, 1.15 um from it and from the next row (AFil.c, GFil.d at 1.1 um):
-# 25 % Activ and 32 % GatPoly where the pattern lies. GatPoly is the scarce
-# layer, since the SRAM views carry no bit-cell array.
-front_fill = [((1, 22), db.Box(0, 0, um(4.6), um(2.6))),
-              ((5, 22), db.Box(0, um(3.75), um(4.6), um(7.15)))]
-fill(front_open, "fill_front", front_fill, 5.8, 8.3)
+# Activ and GatPoly, each tile 1.15 um from the other layer's (AFil.c and
+# GFil.d at 1.1 um) and 1.1 um from its own. First a 4.8 um wide Activ
+# tile with a GatPoly tile above it (27 % Activ and 33 % GatPoly where the
+# pattern lies), then Activ alone and GatPoly alone in the strips that the
+# pair leaves, such as the keep-outs beside the macros. GatPoly is the
+# scarce layer, since the SRAM views carry no bit-cell array.
+def front_fill_shapes():
+    return shapes(1, 22) + shapes(5, 22)
+
+
+fill(front_open, "fill_front",
+     [((1, 22), db.Box(0, 0, um(4.8), um(2.7))),
+      ((5, 22), db.Box(0, um(3.85), um(4.8), um(7.25)))], 5.9, 8.4)
+region = front_open - front_fill_shapes().sized(um(1.15))
+fill(region, "fill_front_activ", [((1, 22), db.Box(0, 0, um(4.8), um(2.7)))], 5.9, 3.85)
+region = region - front_fill_shapes().sized(um(1.15))
+fill(region, "fill_front_poly", [((5, 22), db.Box(0, 0, um(4.8), um(1.4)))], 5.9, 2.55)
+
+# Small tiles last, in the narrow strips beside the macros and pads: 1.6 um
+# Activ squares and 0.8 um GatPoly bars (AFil.a1 and GFil.b allow 1.0 and
+# 0.7 um)
+region = region - front_fill_shapes().sized(um(1.15))
+fill(region, "fill_front_activ_small", [((1, 22), db.Box(0, 0, um(1.6), um(1.6)))], 2.75, 2.75)
+region = region - front_fill_shapes().sized(um(1.15))
+fill(region, "fill_front_poly_small", [((5, 22), db.Box(0, 0, um(0.8), um(1.6)))], 1.95, 2.75)
 report.append(("Activ", density(1)))
 report.append(("GatPoly", density(5)))
 
@@ -124,38 +151,45 @@ report.append(("GatPoly", density(5)))
 row_height = 3.78
 rail = next(polygon.bbox() for polygon in shapes(8, 0).each()
             if polygon.bbox().height() == um(0.44) and polygon.bbox().width() > um(100))
-row_origin = db.Point(0, (rail.top + rail.bottom) // 2 + um(0.89))
+row_origin = db.Point(0, ((rail.top + rail.bottom) // 2 + um(0.89)) // 5 * 5)
 blocked = shapes(8, 0) + shapes(8, 2) + shapes(8, 23)
-region = inside - hard.sized(um(1.0)) - blocked.sized(um(0.5))
+region = inside - hard_low.sized(um(1.0)) - blocked.sized(um(0.5))
 fill(region, "fill_metal_rows", [((8, 22), db.Box(0, 0, um(4.6), um(2.0)))],
      5.2, row_height, row_origin)
 
-# Metal1 to Metal5: squares 1.0 um clear of the layer's own shapes and
-# no-fill marks. Each layer takes the sparsest pattern that brings it to
-# 42 %, between the 35 % floor and the 60 % ceiling of the rules, and none
-# if its wiring already does.
-target = 0.42
-patterns = [(2.0, 6.0), (2.0, 4.0), (2.6, 3.8), (3.4, 4.6), (4.6, 5.8)]
+# Metal1 to Metal5: squares 0.5 um clear of the layer's own shapes (0.42
+# by MFil.c) and no-fill marks. The logic core has little wiring on the
+# upper layers and must reach 25 % in every 800 um window, while the pads
+# alone bring Metal3 to Metal5 near 30 % of the die, so each layer takes
+# the densest pattern that keeps the area inside the seal ring under 56 %
+# (52 % of the die, against the 60 % ceiling).
+ceiling = 0.56
+patterns = [(2.0, 2.8), (2.6, 3.8), (2.0, 4.0), (2.0, 6.0)]
 for number in (8, 10, 30, 50, 67):
     blocked = shapes(number, 0) + shapes(number, 2) + shapes(number, 22) + shapes(number, 23)
-    region = inside - hard.sized(um(1.0)) - blocked.sized(um(1.0))
+    hard = hard_high if number == 67 else hard_low
+    region = inside - hard.sized(um(1.0)) - blocked.sized(um(0.5))
     drawn = density(number)
     open_share = region.area() / chip_area
-    chosen = None
     for side, pitch in patterns:
-        chosen = (side, pitch)
-        if drawn + open_share * (side / pitch) ** 2 >= target:
+        if drawn + open_share * (side / pitch) ** 2 <= ceiling:
+            fill(region, f"fill_metal_{number}",
+                 [((number, 22), db.Box(0, 0, um(side), um(side)))], pitch, pitch)
             break
-    if drawn < target:
-        side, pitch = chosen
-        fill(region, f"fill_metal_{number}",
-             [((number, 22), db.Box(0, 0, um(side), um(side)))], pitch, pitch)
+
+    # A layer still short of 42 % takes 1 um squares (the least filler
+    # width) in the gaps left, where pin access crowds it (Metal2)
+    if density(number) < 0.42:
+        region = region - shapes(number, 22).sized(um(0.5))
+        fill(region, f"fill_metal_small_{number}",
+             [((number, 22), db.Box(0, 0, um(1.0), um(1.0)))], 1.5, 1.5)
     report.append((f"layer {number}", density(number)))
 
-# TopMetal1 and TopMetal2: 10 by 5 um, 3 um apart and 3 um clear (TM1Fil.c)
+# TopMetal1 and TopMetal2: 10 by 5 um, 3 um apart and 3.1 um clear
+# (TM1Fil.c at 3 um, with room for the corner cells' 45 degree edges)
 for number in (126, 134):
     blocked = shapes(number, 0) + shapes(number, 2) + shapes(number, 23)
-    region = inside - hard.sized(um(3.0)) - blocked.sized(um(3.0))
+    region = inside - hard_high.sized(um(3.0)) - blocked.sized(um(3.1))
     fill(region, f"fill_topmetal_{number}",
          [((number, 22), db.Box(0, 0, um(10.0), um(5.0)))], 13.0, 8.0)
     report.append((f"layer {number}", density(number)))

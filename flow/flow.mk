@@ -39,7 +39,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SOURCE_DIR)/config.mk \
                         $(FLOW_SOURCE_DIR)/fastroute.tcl \
                         $(FLOW_SOURCE_DIR)/macro_place.tcl \
                         $(FLOW_SOURCE_DIR)/channels.tcl \
-                        $(FLOW_SOURCE_DIR)/pdn.tcl
+                        $(FLOW_SOURCE_DIR)/pdn.tcl \
+                        $(FLOW_SOURCE_DIR)/rc.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_SOURCE_DIR)/config.mk \
                         $(FLOW_SOURCE_DIR)/place_check.tcl \
                         $(FLOW_SOURCE_DIR)/scan_stitch.tcl
@@ -48,7 +49,8 @@ FLOW_CTS_INPUTS       = $(FLOW_SOURCE_DIR)/config_cts.mk \
                         $(FLOW_SOURCE_DIR)/cts_balance.tcl \
                         $(FLOW_SOURCE_DIR)/cts_repair.tcl \
                         $(FLOW_SOURCE_DIR)/clock_report.tcl
-FLOW_GRT_INPUTS       = $(FLOW_SOURCE_DIR)/config_route.mk
+FLOW_GRT_INPUTS       = $(FLOW_SOURCE_DIR)/config_route.mk \
+                        $(FLOW_SOURCE_DIR)/route_layers.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_SOURCE_DIR)/config_route.mk
 FLOW_FINAL_INPUTS     = $(FLOW_SOURCE_DIR)/config_finish.mk
 FLOW_GDS_INPUTS       = $(FLOW_SOURCE_DIR)/config_finish.mk \
@@ -106,8 +108,8 @@ route: grt
 final: route
 	$(call flow-stage,final,route,$(FLOW_FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
-# The flow merges the cell layouts into 6_1_merged.gds, and the seal ring,
-# the density fill and the pin shapes go into 6_final.gds after it.
+# The flow merges the cell layouts into 6_1_merged.gds, and the seal ring
+# and the density fill go into 6_final.gds after it.
 FLOW_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
                klayout -n sg13g2 -zz
 
@@ -137,7 +139,7 @@ floorplan-check-cases: place
 	done
 
 # -----------------------------------------------------------------------------
-# Functional timing and clock arrivals of a stage, one corner a session
+# Timing and clock arrivals of a stage in one mode, one corner a session
 # -----------------------------------------------------------------------------
 
 FLOW_REPORT_STAGE ?= 4_cts
@@ -149,8 +151,14 @@ timing-report:
 	  REPORT_SDC=$(FLOW_PROJECT)/constraints/$(FLOW_REPORT_MODE).sdc \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/timing_report.tcl \
 	    RUN_LOG_NAME_STEM=timing_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner > /dev/null || exit 1; \
-	  sed -n 1,10p $(FLOW_WORK)/reports/ihp-sg13g2/bologna/base/timing_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner.txt; \
+	  sed -n 1,11p $(FLOW_WORK)/reports/ihp-sg13g2/bologna/base/timing_$(FLOW_REPORT_STAGE)_$(FLOW_REPORT_MODE)_$$corner.txt; \
 	done
+
+# Picture of the final layout, from the GDS with seal ring and fill
+layout-image:
+	mkdir -p $(FLOW_WORK)/images
+	klayout -zz -r $(FLOW_SOURCE_DIR)/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(FLOW_WORK)/images/layout.png
 
 # -----------------------------------------------------------------------------
 # Scan chains of the placed design
@@ -177,12 +185,6 @@ chain-check-cases: place
 
 shift-sim: place
 	python3 $(FLOW_PROJECT)/scripts/shift_sim.py --work $(FLOW_WORK)/shift
-
-# Picture of the final layout, from the GDS with seal ring and fill
-layout-image:
-	mkdir -p $(FLOW_WORK)/images
-	klayout -zz -r $(FLOW_SOURCE_DIR)/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(FLOW_WORK)/images/layout.png
 
 place-images: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \

@@ -14,9 +14,9 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
 
-box = view.box()
-width = 1600
+box = view.cellview(0).layout().top_cell().dbbox()
+width = 1200
 height = int(width * box.height() / box.width())
+view.zoom_box(box)
 view.save_image(png, width, height)  # noqa: F821

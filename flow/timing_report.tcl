@@ -1,10 +1,10 @@
 # =============================================================================
 # timing_report.tcl
-# Functional timing and clock arrivals of one stage
+# Timing and clock arrivals of one stage and mode
 # =============================================================================
 
 # One corner a session, as sign-off times it. Parasitics by stage: placement
-# estimate before routing, global route guides after it, extraction once
+# estimate before routing, a fresh global route after it, extraction once
 # routed (the flow's single set of rules, so not the sign-off corners).
 
 set corner  $::env(REPORT_CORNER)
@@ -20,16 +20,27 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
-if {[string match 5_1_grt* $stage]} {
-  set parasitics "global route"
-  read_guides $results/route.guide
+if {[string match 5_1_* $stage]} {
+  # Guides read back give no parasitics (GRT-0008), so the global route is
+  # run again with the stage's layer settings. It differs from the stage's
+  # own route, which also saw repair in between.
+  set parasitics "global route, run again"
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route
   estimate_parasitics -global_routing
-} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
+} elseif {[string match 6_* $stage]} {
+  set parasitics "extracted by the flow (6_final.spef)"
+  read_spef $results/6_final.spef
+} elseif {[string match 5_* $stage]} {
+  # Extraction annotates nothing until its SPEF is read back
   set parasitics "extracted"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out.spef
+  read_spef $out.spef
 } else {
   set parasitics "placement estimate"
   estimate_parasitics -placement
@@ -39,11 +50,22 @@ if {[string match 5_1_grt* $stage]} {
 # Summary
 # -----------------------------------------------------------------------------
 
+# Standard cell area, fill cells left out
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] || [$master isBlock] || [$master isFiller] || [$master getType] == "COVER"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
 set summary [open $out.txt w]
 puts $summary [format "%-28s %s" stage $stage]
 puts $summary [format "%-28s %s" corner $corner]
 puts $summary [format "%-28s %s" parasitics $parasitics]
 puts $summary [format "%-28s %s" constraints [file tail $::env(REPORT_SDC)]]
+puts $summary [format "%-28s %10.0f um2" "standard cell area" $cell_area]
 puts $summary [format "%-28s %10.3f ns" "setup WNS" [sta::worst_slack -max]]
 puts $summary [format "%-28s %10.3f ns" "setup TNS" [sta::total_negative_slack -max]]
 puts $summary [format "%-28s %10.3f ns" "hold WNS" [sta::worst_slack -min]]

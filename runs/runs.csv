@@ -2,4 +2,7 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 01-first-synthesis,2ca152f,synthesis,,,,,,358545,SLOTS 4 and 8 counted; SLOTS 8 chosen
 02-placement,3643e96,detailed placement,-0.02,-0.05,not measured,not routed,not routed,385983,func SDC WNS -0.02 ns; ideal clocks
 03-scan-stitch,working tree after 3ee3e1d,detailed placement,-0.09,-0.59,not measured,not routed,not routed,382526,16 chains stitched; func SDC WNS
-04-clock-tree,see record,clock tree in a scratch session,not measured,not measured,not measured,not routed,not routed,,core skew 0.59 ns and board insertion 2.29 to 2.78 ns at slow corner; stage not yet run end to end
+04-clock-tree,working tree after 3643e96,clock tree (scratch session),not measured,not measured,not measured,not routed,not routed,not measured,core skew 3.04 to 0.59 ns; SRAM pins 0.8 ns ahead; board 2.3 to 2.8 ns
+05-tree-hold,working tree after 14fe474,clock tree,0.039,0.000,0.041,not routed,not routed,432629,func SDC at placement estimate; flow hold repair from stalled to 93 buffers; all four modes met
+06-routing,working tree after 14fe474,GDS with seal ring and fill,-1.537,-139.621,-0.208,0,0,438816,first routed run; extraction at slow and fast corners; GRT overflow 6 then 0; density short on Activ and Metal2
+07-wire-parasitics,working tree after 14fe474,detailed route and extraction,-0.358,-14.508,-0.040,0,0,435944,wire parasitics fitted to the routed extraction
