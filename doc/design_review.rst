@@ -48,8 +48,10 @@ marked as not yet covered.
        and its held data are reset by ``rst_n`` only.
      - Bench run test=resets (a write while ``rst_n`` is low, a write as
        the first transfer after ``rst_n``, reads at the shortest ``spi_cs_n``
-       high time, transfers cut by ``spi_cs_n``). Not yet covered: recovery
-       slack of ``spi_cs_n`` in func.
+       high time, transfers cut by ``spi_cs_n``). Recovery and removal are timed in
+       every mode by the sign-off slack check, which found no miss in run
+       11. Not yet covered: a report of the ``spi_cs_n`` recovery path by
+       name.
    * - R2
      - The output buffer macro times ``B_DOUT`` only from ``B_CLK``, which
        carries the board clock, while a BIST read runs on the core clock. In
@@ -64,9 +66,12 @@ marked as not yet covered.
        synchronized into the host port registers.
      - Bench run test=bist (stuck cells in lane buffers and output
        buffers, done and fail on ``host_valid`` and ``host_sof``, the fail
-       mask, lanes ignored, a start refused in func). Not yet covered:
-       BIST on the final netlist, bist timing at slow and fast corners, the
-       clock-domain crossing check in func.
+       mask, lanes ignored, a start refused in func). BIST on the final netlist
+       (``make bist-sim``, two marches, a stuck bit in a lane buffer and an
+       output buffer as bad cases). The crossing check in func and bist
+       (run 11 and later, with ``signoff/crossings.toml``). Bist timing at
+       slow and fast corners in run 11: hold met, setup missed on the same
+       core paths as func.
    * - R3
      - A multicycle exception on forward scan steps between groups matches
        no path in a correct netlist, so the exception check fails exactly
@@ -74,9 +79,10 @@ marked as not yet covered.
      - serious
      - Fixed. The exception is dropped. The chain order is held by the chain
        check and the shift simulation.
-     - Not yet covered: the chain check, its case with a forward step, and
-       the shift simulation on the final netlist do not exist yet, because the
-       chains are not stitched.
+     - The chain check (``make chain-check``) and its bad cases, among them
+       a forward step. The shift simulation on the final netlist (``make
+       shift-sim``, 7,921 bits in three windows, a swapped pair of
+       flip-flops as a bad case).
    * - R4
      - The group clocks come from an unscanned phase counter with no defined
        start, so the tester cannot tell which pad edge belongs to which
@@ -87,8 +93,10 @@ marked as not yet covered.
        ``shift_clk0`` is forwarded on ``host_sof`` in shift, and the scan
        pins are timed against their group clocks.
      - Bench run test=shift (``host_sof`` rises with the first pad edge
-       after ``scan_enable`` rises and every 40 ns after). Not yet covered:
-       shift timing at slow and fast corners.
+       after ``scan_enable`` rises and every 40 ns after). Shift timing at
+       slow and fast corners in run 11: setup and hold met. The shift
+       simulation checks ``host_sof`` against the phase at every pad
+       edge.
    * - R5
      - Payload is written before the CRC verdict. A bit error turns a lane's
        sequence number 7 into 6 while slot 6 still waits on another lane,
@@ -118,8 +126,8 @@ marked as not yet covered.
      - moderate
      - Fixed. Every chain passes through groups 3, 2, 1 and 0 with a quarter
        of its flip-flops in each, so each group is exactly a quarter.
-     - Not yet covered: the chain check (16 chains, lengths within one,
-       share per group, order) does not exist yet.
+     - The chain check (16 chains, lengths within one, share per group,
+       order), with seven bad inputs.
    * - R8
      - The input hold slack at slow is about 2.0 - 1.05 L - 0.1 + 0.95 D ns.
        With a 3.5 ns board tree and 1 ns of delay it misses by about 0.8 ns,
@@ -128,9 +136,9 @@ marked as not yet covered.
      - moderate
      - Fixed. The delay is sized for the worst mode and placed between pad
        and fanout, and the board tree is built to 2.5 ns.
-     - Not yet covered: hold at slow and fast corners in func, shift and
-       capture, and the hold buffer share script, which does not exist
-       yet.
+     - Hold at slow and fast corners in func, shift, capture and bist (run
+       11: met in every mode, worst 0.043 ns). The hold buffer share script
+       (``make hold-share``: 2.52 % on the layout of run 10).
    * - R9
      - Behind one test multiplexer at the board tree root, every board
        flip-flop falls into one group wherever it sits, 1 to 2.5 ns later
@@ -140,9 +148,11 @@ marked as not yet covered.
      - Fixed. The board and SPI clocks are split into branches in the RTL,
        each with its own test multiplexer on the group clock of its region,
        balanced in shift.
-     - Not yet covered: skew for each group clock in shift, shift hold at
-       slow and fast corners. The branches and their multiplexers are in the
-       RTL, and the skew script does not exist yet.
+     - The skew script (``make clock-check``) for each group clock in
+       shift at every corner, and shift hold at slow and fast corners (run
+       11: met). On the layout of run 10 the script read 0.630 and 0.615 ns
+       for the group 0 and group 3 clocks at the slow corner, over the
+       limit, which led to the leaf balancing of run 12.
    * - R10
      - The size check allows 1.5 times the locked cell count of 60,000,
        twice the planned 30,000, so 90,000 cells would pass.

@@ -912,15 +912,18 @@ Static drop, shift                 not estimated                              no
 =========================
 
 The level is ``bologna``. Its configuration ``signoff/bologna.toml`` includes
-the locked limits ``signoff/bologna.limits.toml``. The modes are func (the
-main mode), shift, capture and bist, each with its constraint file. Port
-budgets use the pin edge, as at any pad. The IR drop of the shift workload is
-to be judged by a variant of the same configuration whose power settings name
-the shift mode and the shift run, with the same limits. That variant does not
-exist yet.
+the locked limits ``signoff/bologna.limits.toml`` and the crossing list
+``signoff/crossings.toml``. The modes are func (the main mode), shift,
+capture and bist, each with its constraint file. Port budgets use the pin
+edge, as at any pad. Power and static IR are judged on the full-load traffic
+window of the bench run test=workload. The IR drop of scan shift is judged by
+a variant of the same configuration, run with ``-D power_mode=shift`` and the
+shift run's window (``make signoff-shift-power``), with the same limits.
 
 The project's scripts cover the targets that ``signoff`` does not measure.
-They are listed below with the script that covers each, where one exists.
+They are listed below with the script that covers each. Every script is seen
+to fail on the bad inputs in ``tests/cases/``, and ``make signoff`` runs
+each of them with its bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -934,18 +937,21 @@ They are listed below with the script that covers each, where one exists.
      - ``scripts/check_floorplan.py``
    * - Scan flip-flops (all but the two of the phase counter)
      - ``scripts/check_floorplan.py``
-   * - Hold buffer area under 8 % of cell area
-     - not written yet
+   * - Hold buffer area under 8 % of standard cell area
+     - ``scripts/check_hold_share.py``
    * - Board clock insertion delay and skew for each domain and each group
-       clock
-     - not written yet
+       clock, at every corner, SRAM clock pins apart
+     - ``scripts/check_clocks.py``
    * - Chains and groups (16 chains, lengths within one, a quarter of each
        chain in each group, order 3, 2, 1, 0)
-     - not written yet
+     - ``scripts/check_chains.py``
    * - Scan shift simulation through every chain on the final netlist
-     - not written yet
+     - ``scripts/shift_sim.py``
    * - Four-state reset simulation in Icarus, in which no control output is
        unknown after reset
-     - not written yet
+     - ``scripts/reset_sim.py``
    * - Memory BIST on the final netlist
-     - not written yet
+     - ``scripts/bist_sim.py``
+   * - No signal wire above Metal5 (stands in for the top-layer item of the
+       routing check, which counts the pad pins)
+     - ``scripts/check_top_layer.py``

@@ -6,3 +6,7 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 05-tree-hold,working tree after 14fe474,clock tree,0.039,0.000,0.041,not routed,not routed,432629,func SDC at placement estimate; flow hold repair from stalled to 93 buffers; all four modes met
 06-routing,working tree after 14fe474,GDS with seal ring and fill,-1.537,-139.621,-0.208,0,0,438816,first routed run; extraction at slow and fast corners; GRT overflow 6 then 0; density short on Activ and Metal2
 07-wire-parasitics,working tree after 14fe474,detailed route and extraction,-0.358,-14.508,-0.040,0,0,435944,wire parasitics fitted to the routed extraction
+08-first-full-run,working tree after 14fe474,GDS with seal ring and fill,-0.020,-0.063,0.035,0,not run,441988,flow extraction (nominal RC); repair margins 0.4 and 0.15 ns; first metal fill
+09-layout-drc,working tree after 14fe474,DRC of run 08 GDS,-0.020,-0.063,0.035,0,812126,441988,fill off the 5 nm grid; fixed by fill on the die origin
+10-final-layout,5df7677,GDS with seal ring and fill,-0.020,-0.063,0.035,0,0,441988,density clean; flow extraction (nominal RC)
+11-first-signoff,5df7677,whole signoff of run 10 GDS,-0.677,-29.38,0.043,0,0,441990,sign-off RC corners (1.12 and 0.88 times nominal); DRC and LVS pass; slack clocks electrical crossings routing fail

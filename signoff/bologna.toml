@@ -3,9 +3,19 @@
 # Sign-off configuration of the bologna chip
 # ============================================================================
 
-include  = "signoff/bologna.limits.toml"
+include  = ["signoff/bologna.limits.toml", "signoff/crossings.toml"]
 design   = "design.json"
 patience = 4
+
+# Power and static IR are judged on full-load traffic here, and on scan
+# shift with random fill in the variant that make signoff runs with
+#   -D power_mode=shift -D "power_workload=+test=shift +slots=8 +period_ns=10"
+#   -D power_from=shift_start_ns -D power_to=shift_end_ns
+[vars]
+power_mode     = "func"
+power_workload = "test=workload,slots=8"
+power_from     = "traffic_start_ns"
+power_to       = "traffic_end_ns"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bologna/base/1_2_yosys.v"
@@ -37,6 +47,17 @@ name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/sram_model.sv"]
 
 # ----------------------------------------------------------------------------
+# Output pads at the board load
+# ----------------------------------------------------------------------------
+
+# Every output drives the 8 pF board load of the specification. The kit's
+# output pads give Liberty limits of 1.2 ns and 2.2 to 6.5 pF, below that
+# load, while their delay tables reach 10 pF (the tristate SPI pad) and 30 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_host_data*/pad", "u_pad_host_valid/pad", "u_pad_host_sof/pad", "u_pad_spi_miso/pad"]
+reason = "outside pins of the output pads at the 8 pF board load, within the pads' delay tables"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -64,3 +85,13 @@ sdc  = ["constraints/bist.sdc"]
 hold   = { scan_enable = 0 }
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the chain ends drive the kept scan-out buffers"
+
+# ----------------------------------------------------------------------------
+# Power and static IR
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

@@ -20,6 +20,7 @@ task automatic test_workload();
   skew[3] = 6;
   start_chip(16'h0280);
   measuring = 1;
+  $display("FIGURE traffic_start_ns %0.1f", $realtime);
   base = board_edge + 20;
   for (int number = 0; number < chirps; number++) begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -28,6 +29,7 @@ task automatic test_workload();
   end
   wait_frames(chirps, chirps * 8 * (max_length + 4) + 3000);
   measuring = 0;
+  $display("FIGURE traffic_end_ns %0.1f", $realtime);
 
   lost     = 4 * chirps - lanes_passed;
   per_word = (drain_words > 0) ? real'(drain_cycles) / real'(drain_words) : 99.0;

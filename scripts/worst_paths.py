@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# =============================================================================
+# worst_paths.py
+# Worst setup and hold path of each mode and corner
+# =============================================================================
+#
+# Run with: python3 scripts/worst_paths.py --timing DIR --output FILE
+#
+# Reads the setup.rpt and hold.rpt that signoff writes under
+# timing/MODE/CORNER/ and writes the worst path of each, in full, to one
+# text file for the run records.
+
+import argparse
+import os
+import re
+import sys
+
+MODES = ["func", "shift", "capture", "bist"]
+SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
+
+
+def paths(report):
+    """Each path of a report as (slack, lines)."""
+    block = []
+    found = []
+    for line in open(report):
+        line = line.rstrip("\n")
+        if line.startswith("Startpoint:"):
+            block = []
+        block.append(line)
+        match = SLACK.match(line)
+        if match:
+            found.append((float(match.group(1)), block))
+            block = []
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--run", required=True, help="run name for the header")
+    arguments = parser.parse_args()
+
+    sections = []
+    for mode in MODES:
+        folder = os.path.join(arguments.timing, mode)
+        if not os.path.isdir(folder):
+            sys.exit(f"FAIL no timing folder for mode {mode}: {folder}")
+        for corner in sorted(os.listdir(folder)):
+            for check in ("setup", "hold"):
+                report = os.path.join(folder, corner, f"{check}.rpt")
+                if not os.path.isfile(report):
+                    sys.exit(f"FAIL {report} not found")
+                found = paths(report)
+                if not found:
+                    sys.exit(f"FAIL {report} holds no path with a slack")
+                slack, lines = min(found, key=lambda item: item[0])
+                title = f"{mode} {corner} {check}: worst slack {slack:.3f} ns"
+                sections.append("\n".join([title, "=" * len(title), ""] + lines))
+
+    with open(arguments.output, "w") as output:
+        output.write(f"Worst paths of {arguments.run}, written by scripts/worst_paths.py "
+                     f"from the sign-off timing reports\n\n")
+        output.write("\n\n\n".join(sections) + "\n")
+    print(f"worst_paths: {len(sections)} paths written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
