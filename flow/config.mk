@@ -124,6 +124,12 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 
 export TNS_END_PERCENT        = 100
 
+# Slew and capacitance repair with 10 % in hand. Unit-drive cells left on
+# long nets at the limit reached 3 ns of slew once extracted at the slow
+# corner.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
 # -----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # -----------------------------------------------------------------------------

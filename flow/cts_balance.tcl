@@ -88,6 +88,133 @@ foreach {k inst mterm} $::cts_held_pins {
 }
 
 # -----------------------------------------------------------------------------
+# Tree nets the builder left long or wide
+# -----------------------------------------------------------------------------
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc load_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+proc loads_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+               [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
+proc tree_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $nets
+}
+
+# The SPI root drove its 16 level-4 buffers directly, twice the Liberty
+# fanout limit. Loads over eight are split by position under buf_16s of
+# their own, which delays every load of that driver alike.
+set index 0
+foreach net [tree_nets $block] {
+  set loads [net_loads $net]
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set parts [expr {($count + 7) / 8}]
+  set size  [expr {($count + $parts - 1) / $parts}]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $loads]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set part [lrange $sorted $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins $part] \
+      -location [loads_centre $part] \
+      -buffer_name clock_split_$index -net_name clock_split_net_$index
+    incr index
+  }
+}
+puts "cts_balance: $index buffers to split wide tree nets"
+
+# A few flip-flops hung on a trunk net beside the leaf buffers that it
+# feeds, up to 270 um from its driver, with 0.4 ns of clock slew. Each
+# gets a buffer of its own beside it, as deep as its neighbours.
+set index 0
+foreach net [tree_nets $block] {
+  set loads     [net_loads $net]
+  set buffers   0
+  set registers {}
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [load_pins [list $iterm]] \
+      -location [loads_centre [list $iterm]] \
+      -buffer_name clock_trunk_$index -net_name clock_trunk_net_$index
+    incr index
+  }
+}
+puts "cts_balance: $index flip-flops moved off trunk nets"
+
+# An SRAM's clock pins shared one net with another SRAM's, 700 um from
+# their buffer, and read 0.64 ns of slew at the slow corner (limit 0.6).
+# Each SRAM gets a buf_16 beside its pin edge for its own pins.
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  array unset pins_by_net
+  foreach iterm [$inst getITerms] {
+    if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"} {
+      lappend pins_by_net([[$iterm getNet] getName]) $iterm
+    }
+  }
+  set box [$inst getBBox]
+  foreach name [array names pins_by_net] {
+    set pins $pins_by_net($name)
+    lassign [loads_centre $pins] x y
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top    [ord::dbu_to_microns [$box yMax]]
+    set y [expr {$y - $bottom < $top - $y ? $bottom - 6.0 : $top + 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins $pins] \
+      -location [list $x $y] \
+      -buffer_name clock_macro_$index -net_name clock_macro_net_$index
+    incr index
+  }
+}
+puts "cts_balance: $index SRAM clock buffers"
+
+# -----------------------------------------------------------------------------
 # Constraints with the tree built
 # -----------------------------------------------------------------------------
 
@@ -182,6 +309,71 @@ proc add_delay {load_pins target mean_pins name} {
   }
   return $count
 }
+
+# -----------------------------------------------------------------------------
+# Leaves within a branch
+# -----------------------------------------------------------------------------
+
+# Balancing the branch means left group 3 spread over 0.53 ns and the whole
+# core domain over 0.62 ns at the slow corner, against 0.6. Each leaf buffer
+# whose flip-flops arrive more than leaf_window ahead of the latest leaf of
+# its branch gets delay in front of it.
+set leaf_window 0.15
+
+proc flatten_leaves {pins name window} {
+  set block [ord::get_db_block]
+  array set leaf {}
+  foreach pin $pins {
+    lappend leaf([[[sta::sta_to_db_pin $pin] getNet] getName]) $pin
+  }
+  set late -1.0e9
+  foreach net [array names leaf] {
+    set late [expr {max($late, [branch_mean $leaf($net)])}]
+  }
+  set count 0
+  foreach net [array names leaf] {
+    set driver NULL
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [get_pins "[$driver getName]/A"]
+    set steps 0
+    while {$late - [branch_mean $leaf($net)] > $window} {
+      set missing [expr {$late - [branch_mean $leaf($net)]}]
+      set cell [expr {$missing > 0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+      insert_buffer -buffer_cell $cell -load_pins $input \
+        -buffer_name ${name}_leaf_$count -net_name ${name}_leaf_net_$count
+      estimate_parasitics -placement
+      incr count
+      incr steps
+      if {$steps > 8} {
+        utl::error FLW 954 "delay in front of leaf $net does not reach its flip-flops"
+      }
+    }
+  }
+  return $count
+}
+
+set_case_analysis 0 $mode_pins
+foreach k {0 1 2 3} {
+  set cells [flatten_leaves $branch($control.u_group_gate$k.u_cell) group${k} $leaf_window]
+  puts "cts_balance: group $k, $cells cells in front of early leaves"
+}
+unset_case_analysis $mode_pins
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_enable bist_mode}]
+foreach {k head} $test_branches {
+  set name  [string range [lindex [split $head .] end-1] 2 end]
+  set cells [flatten_leaves $branch($head) $name $leaf_window]
+  puts "cts_balance: $name, $cells cells in front of early leaves"
+}
+unset_case_analysis $mode_pins
 
 # -----------------------------------------------------------------------------
 # Target

@@ -50,8 +50,12 @@ FLOW_CTS_INPUTS       = $(FLOW_SOURCE_DIR)/config_cts.mk \
                         $(FLOW_SOURCE_DIR)/cts_repair.tcl \
                         $(FLOW_SOURCE_DIR)/clock_report.tcl
 FLOW_GRT_INPUTS       = $(FLOW_SOURCE_DIR)/config_route.mk \
-                        $(FLOW_SOURCE_DIR)/route_layers.tcl
+                        $(FLOW_SOURCE_DIR)/route_layers.tcl \
+                        $(FLOW_SOURCE_DIR)/route_kept.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_SOURCE_DIR)/config_route.mk
+FLOW_ECO_INPUTS       = $(FLOW_SOURCE_DIR)/eco.tcl \
+                        $(FLOW_SOURCE_DIR)/extract.tcl \
+                        $(FLOW_SOURCE_DIR)/spef_scale.py
 FLOW_FINAL_INPUTS     = $(FLOW_SOURCE_DIR)/config_finish.mk
 FLOW_GDS_INPUTS       = $(FLOW_SOURCE_DIR)/config_finish.mk \
                         $(FLOW_SOURCE_DIR)/fill.py
@@ -84,7 +88,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route final gds
+.PHONY: synth floorplan place cts grt route eco final gds
 .PHONY: floorplan-check floorplan-check-cases place-images timing-report layout-image
 
 synth:
@@ -105,8 +109,13 @@ grt: cts
 route: grt
 	$(call flow-stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call flow-stage,final,route,$(FLOW_FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+# Repair on the extracted design writes 6_1_fill.odb, where the final report
+# starts
+eco: route
+	$(call flow-stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grep -q "^eco: \(done\|met without repair\)" $(FLOW_LOGS)/5_4_eco.log)
+
+final: eco
+	$(call flow-stage,final,eco,$(FLOW_FINAL_INPUTS),do-6_final.sdc do-6_report)
 
 # The flow merges the cell layouts into 6_1_merged.gds, and the seal ring
 # and the density fill go into 6_final.gds after it.
@@ -164,7 +173,7 @@ layout-image:
 # Scan chains of the placed design
 # -----------------------------------------------------------------------------
 
-.PHONY: chain-check chain-check-cases shift-sim
+.PHONY: chain-check chain-check-cases
 
 FLOW_CHAIN_CHECK = openroad -python -exit $(FLOW_PROJECT)/scripts/check_chains.py
 
@@ -183,9 +192,49 @@ chain-check-cases: place
 	  echo "$$(basename $$case): fails as expected"; \
 	done
 
-shift-sim: place
-	python3 $(FLOW_PROJECT)/scripts/shift_sim.py --work $(FLOW_WORK)/shift
-
 place-images: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_SOURCE_DIR)/images.tcl
+
+# -----------------------------------------------------------------------------
+# Scan shift and memory BIST simulations of the final netlist
+# -----------------------------------------------------------------------------
+
+.PHONY: shift-sim shift-sim-place shift-sim-cases bist-sim bist-sim-cases
+
+FLOW_SHIFT_SIM = python3 $(FLOW_PROJECT)/scripts/shift_sim.py
+FLOW_BIST_SIM  = python3 $(FLOW_PROJECT)/scripts/bist_sim.py --work $(FLOW_WORK)/bist
+
+shift-sim: final
+	$(FLOW_SHIFT_SIM) --work $(FLOW_WORK)/shift
+
+# CI reaches placement only
+shift-sim-place: place
+	$(FLOW_SHIFT_SIM) --stage place --work $(FLOW_WORK)/shift-place
+
+bist-sim: final
+	$(FLOW_BIST_SIM)
+
+# Each bad netlist or injected SRAM fault must make its simulation fail with
+# its own message
+shift-sim-cases: final
+	@for case in $(FLOW_PROJECT)/tests/cases/shift/*.py; do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if $(FLOW_SHIFT_SIM) --work $(FLOW_WORK)/shift-case --case $$case > $(FLOW_WORK)/shift_case.log 2>&1; then \
+	    echo "$$(basename $$case): simulation passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" $(FLOW_WORK)/shift_case.log; then \
+	    echo "$$(basename $$case): simulation failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
+
+bist-sim-cases: final
+	@for case in $(FLOW_PROJECT)/tests/cases/bist/*.py; do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if $(FLOW_BIST_SIM) --case $$case > $(FLOW_WORK)/bist_case.log 2>&1; then \
+	    echo "$$(basename $$case): simulation passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" $(FLOW_WORK)/bist_case.log; then \
+	    echo "$$(basename $$case): simulation failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
