@@ -185,6 +185,46 @@ foreach net [tree_nets $block] {
 }
 puts "cts_balance: $index flip-flops moved off trunk nets"
 
+# A leaf buffer of the host port branch stood 370 um from its flip-flops,
+# which read 158 ps of clock slew at the typical corner (limit 150). A leaf
+# net whose flip-flops lie farther than leaf_reach from its driver gets a
+# buf_16 at their centre.
+set leaf_reach 150.0
+set index 0
+foreach net [tree_nets $block] {
+  set loads [net_loads $net]
+  set registers {}
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0 || [llength $registers] != [llength $loads]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [loads_centre [list $driver]] driver_x driver_y
+  set reach 0.0
+  foreach iterm $registers {
+    lassign [loads_centre [list $iterm]] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins $registers] \
+    -location [loads_centre $registers] \
+    -buffer_name clock_reach_$index -net_name clock_reach_net_$index
+  incr index
+}
+puts "cts_balance: $index leaf nets given a buffer beside their flip-flops"
+
 # An SRAM's clock pins shared one net with another SRAM's, 700 um from
 # their buffer, and read 0.64 ns of slew at the slow corner (limit 0.6).
 # Each SRAM gets a buf_16 beside its pin edge for its own pins.
