@@ -10,14 +10,11 @@ import argparse
 import os
 import re
 import runpy
-import subprocess
 import sys
 import time
 
-ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/bologna/base")
+from netlist_sim import PDK, RESULTS, ROOT, run
 
-PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 KIT = f"{PDK}/ihp-sg13g2/libs.ref"
 CELL_MODEL = f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 MODELS = [
@@ -30,20 +27,6 @@ MODELS = [
 DELAYED_CELLS = os.path.join(ROOT, "tests/reset/reset_cells.v")
 BENCH = os.path.join(ROOT, "tests/reset/reset_tb.v")
 TOP = "reset_tb"
-
-
-def run(step, command, log, timeout):
-    start = time.time()
-    with open(log, "w") as output:
-        try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise RuntimeError(f"{step} timed out after {timeout} s, see {log}")
-    seconds = time.time() - start
-    print(f"{step:<12} {seconds:7.1f} s   {os.path.relpath(log, ROOT)}")
-    if result.returncode != 0:
-        raise RuntimeError(f"{step} failed (exit {result.returncode}), see {log}")
-    return seconds
 
 
 def sequential_cells(path):
@@ -120,11 +103,11 @@ try:
     image = os.path.join(arguments.work, "reset.vvp")
     run("compile", ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", image,
                     copy, DELAYED_CELLS, BENCH] + MODELS,
-        os.path.join(arguments.work, "compile.log"), arguments.timeout)
+        os.path.join(arguments.work, "compile.log"), arguments.timeout, width=12)
 
     log = os.path.join(arguments.work, "reset.log")
     try:
-        run("simulate", ["vvp", "-n", image], log, arguments.timeout)
+        run("simulate", ["vvp", "-n", image], log, arguments.timeout, width=12)
     finally:
         lines = open(log).read().splitlines() if os.path.isfile(log) else []
         for line in lines:

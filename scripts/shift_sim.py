@@ -8,51 +8,20 @@
 
 import argparse
 import collections
-import hashlib
 import os
 import re
 import runpy
-import subprocess
 import sys
 import time
 
-ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/bologna/base")
-CHAINS = 16
+from netlist_sim import RESULTS, ROOT, cell_models, run, verilator_binary, write_netlist
 
-PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
-LIBERTY = [
-    f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-    f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
-]
+CHAINS = 16
 BENCH = [
     os.path.join(ROOT, "tests/shift/shift_cells.v"),
     os.path.join(ROOT, "tb/sram_model.sv"),
     os.path.join(ROOT, "tests/shift/shift_tb.sv"),
 ]
-
-
-def run(step, command, log, timeout):
-    start = time.time()
-    with open(log, "w") as output:
-        try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise RuntimeError(f"{step} timed out after {timeout} s, see {log}")
-    seconds = time.time() - start
-    print(f"{step:<24} {seconds:7.1f} s   {os.path.relpath(log, ROOT)}")
-    if result.returncode != 0:
-        raise RuntimeError(f"{step} failed (exit {result.returncode}), see {log}")
-    return seconds
-
-
-def digest(paths, extra):
-    hasher = hashlib.sha256(extra.encode())
-    for path in paths:
-        hasher.update(path.encode())
-        with open(path, "rb") as file:
-            hasher.update(file.read())
-    return hasher.hexdigest()
 
 
 def chain_rows(path):
@@ -78,18 +47,6 @@ def chain_lengths(rows, path):
     if sorted(lengths) != list(range(CHAINS)):
         raise ValueError(f"{path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
     return [lengths[chain] for chain in range(CHAINS)]
-
-
-def write_netlist(database, work):
-    if not os.path.isfile(database):
-        raise FileNotFoundError(f"{database} not found")
-    netlist = os.path.join(work, "bologna.v")
-    script = os.path.join(work, "write_netlist.tcl")
-    with open(script, "w") as file:
-        file.write(f"read_db {database}\nwrite_verilog {netlist}\n")
-    run("netlist", ["openroad", "-no_splash", "-exit", script],
-        os.path.join(work, "write_netlist.log"), 600)
-    return netlist
 
 
 # -----------------------------------------------------------------------------
@@ -141,35 +98,14 @@ try:
             file.write(case["spoil"](open(netlist).read(), rows))
         netlist = spoiled
 
-    # Cell functions from Liberty. Clock buffers, delay cells and pads come
-    # out as buffers, and antenna and fill cells as empty modules. The clock
-    # gate has no function there and comes from the bench's own models.
-    cells = os.path.join(arguments.work, "liberty_cells.v")
-    reads = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in LIBERTY)
-    run("cell models", ["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {cells}"],
-        os.path.join(arguments.work, "cells.log"), 300)
+    # Cell functions from Liberty
+    cells = cell_models(arguments.work)
 
     # Zero-delay simulation, so every flip-flop of a group takes its data on
     # the same edge regardless of its place in the clock network. Timing of
     # the shift is left to the shift mode's static timing.
-    build = os.path.join(arguments.work, "obj")
-    binary = os.path.join(build, "shift_sim")
-    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
-    inputs = digest([cells, netlist] + BENCH, version)
-    stamp = os.path.join(build, "inputs.sha256")
-    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == inputs:
-        print(f"{'compile':<24}  inputs unchanged")
-    else:
-        if os.path.isfile(stamp):
-            os.remove(stamp)
-        run("compile", ["verilator", "--binary", "--timing", "-j", str(arguments.jobs),
-                        "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                        "--x-initial", "unique",
-                        "--top-module", "shift_tb", "--Mdir", build, "-o", "shift_sim",
-                        cells, netlist] + BENCH,
-            os.path.join(arguments.work, "compile.log"), 1800)
-        with open(stamp, "w") as file:
-            file.write(inputs)
+    binary = verilator_binary(arguments.work, "shift_tb", "shift_sim",
+                              [cells, netlist] + BENCH, arguments.jobs)
 
     # Flip-flops start from random values, as after power-up
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
