@@ -883,29 +883,24 @@ and scan shift with random fill (bench run test=shift), because shift rather
 than traffic may set the grid.
 
 The stripe widths and pitches were set from a first power estimate made at
-the floorplan stage, before any power or IR analysis. Full-load traffic at
-118 MHz was estimated from about 5,000 flip-flops at 45 fJ per cycle, the
-clock tree, 25,000 logic cells at 15 % activity and the SRAM accesses, at
-about 45 mW with margin (47 mA at 1.25 times that power). Shift with random
-fill clocks each flip-flop at 25 MHz and was estimated at about 13 mW. Both
-assume more flip-flops and cells than the netlist holds (3,271 flip-flops and
-about 17,300 logic cells, section 3.4). For the traffic estimate, over a core
-of 1.6 by 1.9 mm, the TopMetal mesh was estimated to drop about 2 mV across
-the core and the rings about 3 mV between pads, so about 5 mV against the
-19 mV limit, with the Metal1 rails adding under 0.1 mV. These figures are
-listed below. All of them are estimates, and no IR analysis has been run
-yet.
+the floorplan stage: about 45 mW for full-load traffic and about 13 mW for
+shift, with about 5 mV of drop for traffic. The sign-off runs measured the
+figures below, at the typical corner on the extracted layout, with the core
+supply fed at the five VDD and five VSS pads.
 
-=================================  =========================================  ===================
-Figure                             Value                                      Source
-=================================  =========================================  ===================
-Power, full-load traffic           about 45 mW                                estimate, floorplan
-Power, shift with random fill      about 13 mW                                estimate, floorplan
-TopMetal1 and TopMetal2 stripes    5 um every 100 um                          as built
-Metal5 stripes over the SRAMs      2.5 um every 20 um                         as built
-Static drop, full-load traffic     about 5 mV of 19 mV                        estimate, floorplan
-Static drop, shift                 not estimated                              none
-=================================  =========================================  ===================
+=================================  =================  ==================  ========
+Figure                             Full-load traffic  Shift, random fill  Run
+=================================  =================  ==================  ========
+Power                              42.45 mW           18.08 mW            13
+Static drop, VDD                   4.52 mV (0.38 %)   1.92 mV (0.16 %)    13
+Static drop, VSS                   17.3 mV (1.44 %)   4.81 mV (0.40 %)    13
+Limit at the workload's power      19.2 mV (1.6 %)    19.2 mV (1.6 %)
+=================================  =================  ==================  ========
+
+Traffic sets the grid. Its VSS drop concentrates in two bands of rows along
+the pin edges of the lane buffer SRAM pairs (y = 1,600 to 1,800 um and 800
+to 1,000 um), where it reaches 11 to 17 mV against 2 to 4 mV elsewhere,
+while VDD in the same rows stays under 4.5 mV. The cause has not been found.
 
 
 14 Sign-off configuration

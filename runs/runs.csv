@@ -10,3 +10,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 09-layout-drc,working tree after 14fe474,DRC of run 08 GDS,-0.020,-0.063,0.035,0,812126,441988,fill off the 5 nm grid; fixed by fill on the die origin
 10-final-layout,5df7677,GDS with seal ring and fill,-0.020,-0.063,0.035,0,0,441988,density clean; flow extraction (nominal RC)
 11-first-signoff,5df7677,whole signoff of run 10 GDS,-0.677,-29.38,0.043,0,0,441990,sign-off RC corners (1.12 and 0.88 times nominal); DRC and LVS pass; slack clocks electrical crossings routing fail
+12-signoff-corners,1ff4b4b,whole signoff of the filled GDS,0.087,0.000,0.101,0,0,449700,repair at sign-off RC corners and post-route repair; clock slew at 9 pins and record fail
+13-leaf-reach,a9acc9b,whole signoff of the filled GDS,0.031,0.000,0.027,0,0,450460,leaf buffers near their flip-flops; only record fails; mutants and top-layer tool row open

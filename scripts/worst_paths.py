@@ -7,8 +7,8 @@
 # Run with: python3 scripts/worst_paths.py --timing DIR --output FILE
 #
 # Reads the setup.rpt and hold.rpt that signoff writes under
-# timing/MODE/CORNER/ and writes the worst path of each, in full, to one
-# text file for the run records.
+# timing/MODE/CORNER/, lists the worst path of each, and gives the worst
+# setup and hold path of each mode in full, for the run records.
 
 import argparse
 import os
@@ -42,13 +42,15 @@ def main():
     parser.add_argument("--run", required=True, help="run name for the header")
     arguments = parser.parse_args()
 
+    rows = []
     sections = []
     for mode in MODES:
         folder = os.path.join(arguments.timing, mode)
         if not os.path.isdir(folder):
             sys.exit(f"FAIL no timing folder for mode {mode}: {folder}")
-        for corner in sorted(os.listdir(folder)):
-            for check in ("setup", "hold"):
+        for check in ("setup", "hold"):
+            worst = None
+            for corner in sorted(os.listdir(folder)):
                 report = os.path.join(folder, corner, f"{check}.rpt")
                 if not os.path.isfile(report):
                     sys.exit(f"FAIL {report} not found")
@@ -56,14 +58,21 @@ def main():
                 if not found:
                     sys.exit(f"FAIL {report} holds no path with a slack")
                 slack, lines = min(found, key=lambda item: item[0])
-                title = f"{mode} {corner} {check}: worst slack {slack:.3f} ns"
-                sections.append("\n".join([title, "=" * len(title), ""] + lines))
+                start = next((line.split(":", 1)[1].strip() for line in lines if line.startswith("Startpoint:")), "?")
+                end = next((line.split(":", 1)[1].strip() for line in lines if line.startswith("Endpoint:")), "?")
+                rows.append(f"{mode:<8} {corner:<18} {check:<6} {slack:8.3f}  {start}  ->  {end}")
+                if worst is None or slack < worst[0]:
+                    worst = (slack, corner, lines)
+            title = f"{mode} {worst[1]} {check}: worst slack {worst[0]:.3f} ns"
+            sections.append("\n".join([title, "=" * len(title), ""] + worst[2]))
 
     with open(arguments.output, "w") as output:
         output.write(f"Worst paths of {arguments.run}, written by scripts/worst_paths.py "
                      f"from the sign-off timing reports\n\n")
+        output.write(f"{'mode':<8} {'corner':<18} {'check':<6} {'slack ns':>8}  startpoint  ->  endpoint\n")
+        output.write("\n".join(rows) + "\n\n\n")
         output.write("\n\n\n".join(sections) + "\n")
-    print(f"worst_paths: {len(sections)} paths written to {arguments.output}")
+    print(f"worst_paths: {len(rows)} paths listed, {len(sections)} in full, in {arguments.output}")
 
 
 if __name__ == "__main__":
