@@ -12,3 +12,6 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 11-first-signoff,5df7677,whole signoff of run 10 GDS,-0.677,-29.38,0.043,0,0,441990,sign-off RC corners (1.12 and 0.88 times nominal); DRC and LVS pass; slack clocks electrical crossings routing fail
 12-signoff-corners,1ff4b4b,whole signoff of the filled GDS,0.087,0.000,0.101,0,0,449700,repair at sign-off RC corners and post-route repair; clock slew at 9 pins and record fail
 13-leaf-reach,a9acc9b,whole signoff of the filled GDS,0.031,0.000,0.027,0,0,450460,leaf buffers near their flip-flops; only record fails; mutants and top-layer tool row open
+14-release,679e78c,make signoff from a clean checkout,0.031,0.000,0.027,0,0,450459,layout equal to run 13; every own check passed; record failed (no runs/signoff.csv yet); 72 min 53 s on 8 threads
+15-record,a9acc9b layout,whole signoff with --record,0.031,0.000,0.027,0,0,450459,SIGNOFF OPEN; runs/signoff.csv written
+16-final,1ac21ec,whole signoff on run 13 layout,0.031,0.000,0.027,0,0,450459,SIGNOFF OPEN; 28 passed; open mutants and top-layer tool row

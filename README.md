@@ -16,16 +16,16 @@ pads on the east side.
 
 ## Status
 
-The design is **not signed off**. The whole `signoff run` of run 15 (the
-layout of run 13, commit a9acc9b, recorded into `runs/signoff.csv`) ended
-in SIGNOFF OPEN: 27 checks passed and two items stay open. The release run
-14 (`make signoff` from a clean checkout of 679e78c) rebuilt the same layout
-bit for bit, passed every own check, and failed only the record item,
-because `runs/signoff.csv` did not exist yet. Hold and static IR, the
-headline targets, are closed in shift and func mode, and so are setup in
-every mode, the clock tree, DRC with density, LVS, crossings and the
-electrical limits. The open items stand in `signoff/pending` with their
-figures:
+The design is **not signed off**. The last whole `signoff run` (run 16,
+commit 1ac21ec, on the layout of run 13) ended in SIGNOFF OPEN: 28 checks
+passed, the record item among them, and two items stay open. The release
+run 14 (`make signoff` from a clean checkout of 679e78c) rebuilt that layout
+bit for bit, passed every own check and every bad input, and failed only
+the record item, because `runs/signoff.csv` did not exist yet; run 15
+recorded it. Hold and static IR, the headline targets, are closed in shift
+and func mode, and so are setup in every mode, the clock tree, DRC with
+density, LVS, crossings and the electrical limits. The open items stand in
+`signoff/pending` with their figures:
 
 - `bologna:mutants:all`: 25 of 30 mutants caught on the default draw, 26
   needed. The five survivors change no output in a defined mode, and the
@@ -64,7 +64,7 @@ figures are at the slow corner with OCV unless named.
 | Cells | about 30,000 | 17,260 logic cells at SLOTS 8 (14,803 at 4) | run 01, 2ca152f | planned size corrected |
 | Lost packets at full load | 0 | 0 | bench test=workload, run 13 | closed |
 | Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload, run 13 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 | run 13, a9acc9b | open, listed |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 | run 16, 1ac21ec | open, listed |
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.4 % branches | run 13, a9acc9b | closed, in CI |
 | Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 13, a9acc9b | closed |
 | Scan shift simulation, final netlist | every chain | 7,921 bits in three windows, no error | run 13, a9acc9b | closed |
@@ -96,9 +96,9 @@ clean checkout with an empty HOME it took 10.1 minutes on 8 threads
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
 detailed routing, post-route repair, final report, seal ring and fill), then
 runs every own check with its bad inputs, the whole `signoff run` and the
-shift-power variant. From a clean checkout it took RELTIME on 8 threads
-(commit RELCOMMIT), of which the flow took FLOWTIME. It fails when any step
-fails, and lists them.
+shift-power variant. From a clean checkout it took 72 min 53 s on 8
+threads (run 14, commit 679e78c), of which the flow took 40 min 40 s. It
+fails when any step fails, and lists them.
 
 Other targets:
 
