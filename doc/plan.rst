@@ -897,10 +897,15 @@ Static drop, VSS                   17.3 mV (1.44 %)   4.81 mV (0.40 %)    13
 Limit at the workload's power      19.2 mV (1.6 %)    19.2 mV (1.6 %)
 =================================  =================  ==================  ========
 
-Traffic sets the grid. Its VSS drop concentrates in two bands of rows along
-the pin edges of the lane buffer SRAM pairs (y = 1,600 to 1,800 um and 800
-to 1,000 um), where it reaches 11 to 17 mV against 2 to 4 mV elsewhere,
-while VDD in the same rows stays under 4.5 mV. The cause has not been found.
+Traffic sets the grid. Its VSS drop concentrates in the row next to the
+logic-facing edge of lane buffers 1 and 2, where it reaches 17.3 mV against
+2 to 4 mV elsewhere. The Metal1 rail nearest each SRAM has no via stacks to
+TopMetal1 along the macro's width, because the grid generator leaves out
+every stack whose upper enclosure reaches into the SRAM grid's 4 um halo.
+Below lane buffer 1 and above lane buffer 2 that rail is VSS, and its cells
+draw their ground current along 686 um of Metal1 rail. A smaller SRAM grid
+halo or a placement keep-out one row deeper would mend it. Neither has been
+run yet.
 
 
 14 Sign-off configuration

@@ -96,6 +96,12 @@ DRC markers, LVS                       0, pass         0, pass
 The VSS drop in func mode concentrates in two bands of rows along the lane
 buffer SRAMs (y = 1,600 to 1,800 um and 800 to 1,000 um, x = 400 to
 1,000 um), at 11 to 16.6 mV against 2 to 4 mV elsewhere, while VDD in the
-same rows stays under 4.4 mV. The via stacks from Metal1 to TopMetal1 there
-were counted and are the same for both nets, and the cause was not found.
-The drop is within the limit of 1.6 % (19.2 mV).
+same rows stays under 4.4 mV. The drop is within the limit of 1.6 %
+(19.2 mV). The cause was found on the layout of run 13: along a row at
+y = 1,708 um the drop rises from 3.7 mV at the SRAM's ends to 17.3 mV at
+its middle, while one row lower it is 2.0 mV. That row's VSS rail, the one
+nearest lane buffer 1, is crossed by seven TopMetal1 stripes and carries no
+via stack, while the two rails below it carry seven each. The same holds
+for the nearest rail of every SRAM (VSS at lane buffers 1 and 2, VDD at the
+output buffers): the grid generator leaves out each stack whose upper
+enclosure reaches into the SRAM grid's 4 um halo. No fix was run.

@@ -73,10 +73,17 @@ figures are at the slow corner with OCV unless named.
 | Slot protocol models | pass | both pass, 39 s and 131 s | make model, 2ca152f | closed |
 
 Weaknesses found and not fixed: the VSS drop in func mode concentrates in
-two bands of rows along the lane buffer SRAMs (16.6 mV there against 2 to
-4 mV elsewhere; the cause was not found, see the record of run 12); the
-post-route repair stage runs one round only, because a second round on its
-own database stops with EST-0104.
+the row next to the logic-facing edge of lane buffers 1 and 2 (17.3 mV
+there, 1.44 % against the limit of 1.6 %, and 2 to 4 mV elsewhere). That
+row's VSS rail has no via stacks to TopMetal1 along the SRAM's 686 um
+width, while the rails below it have seven, so its cells draw their ground
+current along the Metal1 rail. The grid generator leaves out every stack on
+the rail nearest a macro, whose upper enclosure reaches into the SRAM
+grid's 4 um halo (the output buffers' nearest rails are VDD and lack them
+too). A smaller SRAM grid halo or a placement keep-out one row deeper would
+mend it; neither was run in this pass. The post-route repair stage runs one
+round only, because a second round on its own database stops with
+EST-0104.
 
 ## Building and testing
 
