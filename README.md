@@ -43,7 +43,8 @@ failing test.
 
 The table below gives each target of the requirements against its measured
 result, with the run and commit that each figure comes from. Sign-off
-figures are at the slow corner with OCV unless named.
+figures are at the slow corner with OCV unless named. Runs 13 to 16 share
+one layout, and the own checks are those of the release run 14.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -53,23 +54,23 @@ figures are at the slow corner with OCV unless named.
 | Core clock, func and bist | 8.474 ns, WNS >= 0 | 0.031 ns | run 13, a9acc9b | closed |
 | Shift (10 ns pad, 40 ns groups) and capture (50 ns) | WNS >= 0 | met at slow and fast | run 13, a9acc9b | closed |
 | Port budgets at 8 pF, port skew | as locked | met | run 13, a9acc9b | closed |
-| Board clock insertion | < 3.5 ns | 2.80 ns max (slow) | run 13, a9acc9b | closed |
-| Skew per domain, func | < 0.6 ns | core 0.41, board 0.49, SPI 0.01 ns (slow) | run 13, a9acc9b | closed |
-| Skew per group clock, shift | < 0.6 ns | 0.42 ns worst (slow) | run 13, a9acc9b | closed |
+| Board clock insertion | < 3.5 ns | 2.80 ns max (slow) | run 14, 679e78c | closed |
+| Skew per domain, func | < 0.6 ns | core 0.41, board 0.49, SPI 0.01 ns (slow) | run 14, 679e78c | closed |
+| Skew per group clock, shift | < 0.6 ns | 0.42 ns worst (slow) | run 14, 679e78c | closed |
 | Clock-pin slew, typical | 150 ps | none over | run 13, a9acc9b | closed |
-| Hold buffers | < 8 % of cell area | 2.49 % | run 13, a9acc9b | closed |
+| Hold buffers | < 8 % of cell area | 2.49 % | run 14, 679e78c | closed |
 | DRC (kit deck with density), LVS | clean | 0 markers, pass | run 13, a9acc9b | closed |
 | Starting utilization | 53 % | 52.98 % | run 02, 3643e96 | closed |
-| Pads, sides | 67, as planned | 67, checked | run 13, a9acc9b | closed |
+| Pads, sides | 67, as planned | 67, checked | run 14, 679e78c | closed |
 | Cells | about 30,000 | 17,260 logic cells at SLOTS 8 (14,803 at 4) | run 01, 2ca152f | planned size corrected |
 | Lost packets at full load | 0 | 0 | bench test=workload, run 13 | closed |
 | Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload, run 13 | closed |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 | run 16, 1ac21ec | open, listed |
 | Coverage | 90 % lines and branches | 99.8 % lines, 99.4 % branches | run 13, a9acc9b | closed, in CI |
-| Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 13, a9acc9b | closed |
-| Scan shift simulation, final netlist | every chain | 7,921 bits in three windows, no error | run 13, a9acc9b | closed |
-| Memory BIST, final netlist | pass | two marches, six SRAMs | run 13, a9acc9b | closed |
-| Four-state reset simulation | no control output unknown | none unknown | run 13, a9acc9b | closed |
+| Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 14, 679e78c | closed |
+| Scan shift simulation, final netlist | every chain | 7,921 bits in three windows, no error | run 14, 679e78c | closed |
+| Memory BIST, final netlist | pass | two marches, six SRAMs | run 14, 679e78c | closed |
+| Four-state reset simulation | no control output unknown | none unknown | run 14, 679e78c | closed |
 | Slot protocol models | pass | both pass, 39 s and 131 s | make model, 2ca152f | closed |
 
 Weaknesses found and not fixed: the VSS drop in func mode concentrates in
