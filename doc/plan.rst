@@ -903,9 +903,9 @@ logic-facing edge of lane buffers 1 and 2, where it reaches 17.3 mV against
 TopMetal1 along the macro's width, because the grid generator leaves out
 every stack whose upper enclosure reaches into the SRAM grid's 4 um halo.
 Below lane buffer 1 and above lane buffer 2 that rail is VSS, and its cells
-draw their ground current along 686 um of Metal1 rail. A smaller SRAM grid
-halo or a placement keep-out one row deeper would mend it. Neither has been
-run yet.
+draw their ground current along 686 um of Metal1 rail. A trial with a 2 um
+halo cut the VSS drop to 3.65 mV (0.30 %), but failed other checks on its
+new placement and was not taken (run 17).
 
 
 14 Sign-off configuration

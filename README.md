@@ -81,8 +81,10 @@ width, while the rails below it have seven, so its cells draw their ground
 current along the Metal1 rail. The grid generator leaves out every stack on
 the rail nearest a macro, whose upper enclosure reaches into the SRAM
 grid's 4 um halo (the output buffers' nearest rails are VDD and lack them
-too). A smaller SRAM grid halo or a placement keep-out one row deeper would
-mend it; neither was run in this pass. The post-route repair stage runs one
+too). A trial with a 2 um halo (run 17) cut the VSS drop to 0.30 %, but its
+new placement failed capture's output setup on `host_data` by 0.40 ns,
+through a hold cell that repair had put behind the `scan_enable` pad, and
+four clock pins read 155 ps, so it was not taken. The post-route repair stage runs one
 round only, because a second round on its own database stops with
 EST-0104.
 
