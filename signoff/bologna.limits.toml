@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                      # ceiling: twice the planned 30,000
+cells = 35000                      # ceiling: twice the corrected plan of 17,300 logic cells at SLOTS 8
 
 [limits]
 ir_drop_pct = 1.6                  # 2 % at 1.25 x the workload's power, static drop is linear in current
@@ -101,3 +101,8 @@ max    = 0.0
 [[goal]]
 figure = "bench_drain_cycles_per_word"
 max    = 2.0
+
+# Outline of the frozen floorplan, 1,947 x 2,666 um at 53 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5190702.0
