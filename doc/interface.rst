@@ -912,6 +912,10 @@ clear the fail flags, the 5,120 operations, 2 idle cycles between each two
 consecutive elements (10 in all) and 16 cycles in which the last reads reach
 the fail flags.
 
+In bist mode ``core_clk`` may also run slower, with any period up to 125 ns
+(8 MHz), as on a tester. The march then takes the same number of core cycles,
+and register access over SPI works as section 4 states.
+
 In bist mode the march starts by itself when the core domain leaves reset
 after ``rst_n``, and again at each write of 1 to ``BIST_CTRL`` bit 0. At a
 start the fail flags and the fail mask are cleared, ``running`` rises and

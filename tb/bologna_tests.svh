@@ -644,7 +644,7 @@ endtask
 // and the pin register, so host_valid cannot rise earlier than this after
 // the start request
 function automatic realtime march_ns();
-  return 5155.0 * func_core_period + 2.0 * board_period;
+  return 5155.0 * core_period + 2.0 * board_period;
 endfunction
 
 task automatic check_march_time(realtime request, realtime seen, string what);
@@ -684,11 +684,15 @@ task automatic test_bist();
   logic [15:0] second_mask;
   realtime     start_time;
   realtime     seen;
+  int          marches;
 
+  // +marches=1 ends the run after the march that follows reset
   first_mask  = 16'h0000;
   second_mask = 16'h0000;
+  marches     = 4;
   void'($value$plusargs("bist_mask1=%h", first_mask));
   void'($value$plusargs("bist_mask2=%h", second_mask));
+  void'($value$plusargs("marches=%d", marches));
 
   u_model.configure(func_core_period, board_period, board_phase, slots);
   u_model.power_on();
@@ -700,6 +704,18 @@ task automatic test_bist();
   rst_n_pin = 1'b1;
   start_time = $realtime;
   note("bist mode: the march starts after reset");
+
+  // Power window over the reads and writes of this march: its 5,130 cycles
+  // of operations and gaps begin after the reset synchronizer, the start
+  // cycle and the clear cycles
+  fork
+    begin
+      repeat (12) @(posedge core_clk_pin);
+      $display("FIGURE bist_start_ns %0.1f", $realtime);
+      repeat (5130) @(posedge core_clk_pin);
+      $display("FIGURE bist_end_ns %0.1f", $realtime);
+    end
+  join_none
 
   // Packets on the lanes are ignored in bist mode
   chirp(16'h5000, 4, board_edge + 10, 4'hF, 2);
@@ -718,6 +734,9 @@ task automatic test_bist();
     check_reg(ADDR_ERRORS + 7'(counter), 16'h0000, "counter in bist mode");
   end
   check_reg(ADDR_SLOT_STATUS, 16'h0000, "SLOT_STATUS in bist mode");
+  if (marches < 2) begin
+    return;
+  end
 
   // Marches started over SPI; the stuck cells of the run's plusargs act
   // from 70 us and 180 us on
@@ -727,6 +746,19 @@ task automatic test_bist();
   wait_time(190000.0);
   note("BIST started over SPI again");
   bist_march(second_mask, 0, "second march over SPI");
+
+  // The same at the slowest core clock allowed in bist mode. The reads in
+  // the first transfer after rst_n and right after a start fall inside the
+  // clear cycles of the march.
+  note("march at a 125 ns core clock");
+  rst_n_pin = 1'b0;
+  #(100.0);
+  core_period = 125.0;
+  #(400.0);
+  rst_n_pin = 1'b1;
+  #(10.0);
+  check_reg(ADDR_BIST_STATUS, 16'h0001, "BIST_STATUS in the first transfer after rst_n, slow core clock");
+  bist_march(second_mask, 0, "march started over SPI, slow core clock");
 
   // Back to func mode: a start is refused and traffic flows
   note("func mode after bist mode");
@@ -738,6 +770,7 @@ task automatic test_bist();
   end
   #(40.0);
   bist_mode_pin = 1'b0;
+  core_period   = func_core_period;
   #(60.0);
   if (host_valid !== 1'b0 || host_sof !== 1'b0) begin
     fail($sformatf("host_valid %b host_sof %b while rst_n is low after bist mode", host_valid, host_sof));
@@ -898,14 +931,16 @@ endtask
 // are paced at that period. The memories are stopped in test mode, so a
 // frame is checked by its handshake and its length, not by its words.
 task automatic test_capture();
-  longint base;
-  int     halves[$];
-  int     expected[$];
-  int     lengths [4];
-  int     longest;
-  bit     watching;
+  longint  base;
+  int      halves[$];
+  int      expected[$];
+  int      lengths [4];
+  int      longest;
+  bit      watching;
+  realtime last_transfer;
 
   model_on          = 0;
+  last_transfer     = 0.0;
   core_period       = 50.0;
   board_period      = 50.0;
   u_host.checking   = 0;
@@ -936,6 +971,8 @@ task automatic test_capture();
         @(posedge board_clk_pin);
         #(38.0);
         if (host_valid === 1'b1 && host_ready === 1'b1) begin
+          // The half moves at the next edge
+          last_transfer = $realtime - 38.0 + board_period;
           if (host_sof === 1'b1) begin
             halves.push_back(1);
           end else if (halves.size() == 0) begin
@@ -952,7 +989,8 @@ task automatic test_capture();
     end
   join_none
 
-  // Two chirps on all lanes, the second with a length per lane
+  // Two chirps on all lanes, the second with a length per lane. The power
+  // window runs from the first packet to the last half transferred.
   note("two chirps at the capture period");
   base = board_edge + 10;
   chirp(16'h6100, 3, base, 4'hF, 1);
@@ -966,9 +1004,12 @@ task automatic test_capture();
     end
   end
   expected.push_back(2 * (4 * longest + 4));
+  wait_edge(base);
+  $display("FIGURE capture_start_ns %0.1f", $realtime);
   wait_edge(base + 400);
   watching = 0;
   wait_edges(2);
+  $display("FIGURE capture_end_ns %0.1f", last_transfer);
 
   if (halves.size() != expected.size()) begin
     fail($sformatf("%0d frames seen in capture, %0d expected", halves.size(), expected.size()));
