@@ -19,7 +19,7 @@ all: place
 # floorplan rules and the scan chains
 # ----------------------------------------------------------------------------
 
-ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases shift-sim-place early
+ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench

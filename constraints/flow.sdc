@@ -84,26 +84,59 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
 # -----------------------------------------------------------------------------
 
 # The mode pins are static in every sign-off mode but capture, where
-# scan_enable is timed at 40 % of the capture period and so has 30 ns. Its
-# hold in capture needs about 3 ns of delay behind the pad, which would not
-# fit in 60 % of the functional core period, so here it is given the whole
-# period, still far inside the 30 ns. test_mode and bist_mode change only
-# while rst_n holds the chip in reset, so they are given the whole period.
-# A later arrival would only steer repair onto paths that never toggle in use.
+# scan_enable is timed at 40 % of the 50 ns capture period. test_mode and
+# bist_mode change only while rst_n holds the chip in reset, so they are
+# given the whole core period. A later arrival would only steer repair onto
+# paths that never toggle in use.
 set test_inputs [get_ports {test_mode scan_enable bist_mode}]
 
 set_input_delay -clock core_clk -max 0.0 $test_inputs
 set_input_delay -clock core_clk -min 0.0 $test_inputs
+
+# scan_enable to the flip-flops has capture's budget, 50 - 20 - 1.5 =
+# 28.5 ns, here 28.0 ns beside the core clock's own uncertainty. Its hold
+# in capture needs about 3 ns of delay behind the pad, which the core period
+# would not leave once the pad stands far from the lane registers (run 18),
+# and the core period, or the 8.474 ns crossing bound to board registers,
+# is no budget that scan_enable ever has.
+set_max_delay 28.0 -from [get_ports scan_enable] -to [get_clocks {core_clk board_clk spi_sck}]
 
 # test_mode and bist_mode are constant in every sign-off mode, so their hold
 # checks here only exist in this file. Left in, they would draw hold
 # buffers onto a few hundred paths that never switch in use.
 set_false_path -hold -from [get_ports {test_mode bist_mode}]
 
-# test_mode and scan_enable select scan-out and the forwarded clock onto the
-# host pins. Those selects are timed in capture against the capture clock,
-# not against the board clock.
-set_false_path -from $test_inputs -to [get_ports {host_data* host_sof}]
+# test_mode and bist_mode are constant in every sign-off mode, so their
+# selects onto the host pins are never timed there.
+set_false_path -from [get_ports {test_mode bist_mode}] -to [get_ports {host_data* host_sof}]
+
+# -----------------------------------------------------------------------------
+# Capture selects, pad to pad
+# -----------------------------------------------------------------------------
+
+# scan_enable selects scan-out onto host_data and the forwarded clock onto
+# host_sof. Capture times these pad-to-pad paths at 50 - 20 - 20 - 1.5 =
+# 8.5 ns, much tighter than the core clock to a board-timed output, so a
+# virtual clock with capture's period, port budgets and uncertainty times
+# them here too. Without it, hold repair can load the scan_enable branch
+# that drives the selects, and only sign-off sees the miss.
+create_clock -name capture_clk -period 50.0
+set_clock_uncertainty -setup 1.50 [get_clocks capture_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks capture_clk]
+
+set capture_selects [get_ports {host_data* host_sof}]
+
+set_input_delay  -clock capture_clk -max 20.0 -add_delay [get_ports scan_enable]
+set_input_delay  -clock capture_clk -min  0.0 -add_delay [get_ports scan_enable]
+set_output_delay -clock capture_clk -max 20.0 -add_delay $capture_selects
+set_output_delay -clock capture_clk -min  0.0 -add_delay $capture_selects
+
+# The capture clock stands only for these selects, so its paths to and from
+# the real clocks are none of capture's.
+set_false_path -from [get_clocks capture_clk] -to [get_clocks {core_clk board_clk spi_sck}]
+set_false_path -from [get_clocks {core_clk board_clk spi_sck}] -to [get_clocks capture_clk]
+# The same selects launched on the core clock, which no mode times
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_enable] -to $capture_selects
 
 # -----------------------------------------------------------------------------
 # Scan and test-mode inputs

@@ -118,6 +118,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 
+# Chain file written by the stitching, beside the stage's results
+export SCAN_CHAINS            = $(RESULTS_DIR)/bologna.chains
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------

@@ -188,19 +188,25 @@ puts "cts_balance: $index flip-flops moved off trunk nets"
 # A leaf buffer of the host port branch stood 370 um from its flip-flops,
 # which read 158 ps of clock slew at the typical corner (limit 150). A leaf
 # net whose flip-flops lie farther than leaf_reach from its driver gets a
-# buf_16 at their centre.
+# buf_16 at their centre. The tree builder's dummy loads (clkload*) stay
+# on the leaf net: in run 17 two host port leaves with one each were passed
+# over and read 155 ps with flip-flops 275 and 450 um from their buffer.
 set leaf_reach 150.0
 set index 0
 foreach net [tree_nets $block] {
   set loads [net_loads $net]
   set registers {}
+  set others 0
   foreach iterm $loads {
-    set master [[$iterm getInst] getMaster]
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
     if {[$master isSequential] && ![$master isBlock]} {
       lappend registers $iterm
+    } elseif {![string match clkload* [$inst getName]]} {
+      incr others
     }
   }
-  if {[llength $registers] == 0 || [llength $registers] != [llength $loads]} {
+  if {[llength $registers] == 0 || $others > 0} {
     continue
   }
   set driver NULL
@@ -218,12 +224,24 @@ foreach net [tree_nets $block] {
   if {$reach <= $leaf_reach} {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins $registers] \
-    -location [loads_centre $registers] \
-    -buffer_name clock_reach_$index -net_name clock_reach_net_$index
-  incr index
+
+  # Flip-flops moved off the trunk can leave a leaf with more than the
+  # Liberty fanout limit of 8 (9 in run 18), so the flip-flops are taken
+  # from west to east in groups of at most 8, each with its own buffer.
+  set registers [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $registers]
+  set groups [expr {([llength $registers] + 7) / 8}]
+  set size   [expr {([llength $registers] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $registers]} {incr first $size} {
+    set group [lrange $registers $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins $group] \
+      -location [loads_centre $group] \
+      -buffer_name clock_reach_$index -net_name clock_reach_net_$index
+    incr index
+  }
 }
-puts "cts_balance: $index leaf nets given a buffer beside their flip-flops"
+puts "cts_balance: $index buffers beside the flip-flops of far leaf nets"
 
 # An SRAM's clock pins shared one net with another SRAM's, 700 um from
 # their buffer, and read 0.64 ns of slew at the slow corner (limit 0.6).

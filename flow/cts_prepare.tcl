@@ -5,6 +5,10 @@
 
 set block [ord::get_db_block]
 
+# The scan-out buffers, free since the chains were stitched, are held from
+# here on, so that timing repair neither removes nor resizes them.
+source [file join [file dirname [info script]] route_kept.tcl]
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -144,8 +144,8 @@ foreach port {scan_enable rst_n} {
       $iterm connect [$pad_output getNet]
     }
 
-    # The flow constraints leave these selects untimed, and placement left
-    # them on unit-drive cells (1.3 ns short of capture's budget). Every
+    # Placement left these selects on unit-drive cells, 1.1 ns short of
+    # capture's 8.5 ns from pad to pad (run 05). Every
     # cell between the pad and the host pads gets the strongest drive of
     # its kind, up to four times.
     set resized 0
@@ -174,14 +174,17 @@ foreach port {scan_enable rst_n} {
     }
   }
 
+  # Only the paths through the chain's loads count. Capture's selects to the
+  # host pads stand apart, and their setup slack would stop the chain
+  # before its first cell (run 18).
   set cells 0
   while {1} {
     set hold  1e9
     set setup 1e9
-    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay min] {
+    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay min] {
       set hold [expr {min($hold, [$path_end slack] * 1e9)}]
     }
-    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max] {
+    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay max] {
       set setup [expr {min($setup, [$path_end slack] * 1e9)}]
     }
     if {$cells == 0} {

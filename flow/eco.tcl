@@ -9,13 +9,19 @@
 # on unit-drive cells. This stage repairs against that extraction and
 # reroutes only the nets that it changed. The changed nets are estimated
 # from global routing, which read 0.44 ns better than their extraction on
-# the first routed chip, so setup is repaired with that much in hand. A
-# second round on this stage's own database stopped with EST-0104 in every
-# repair command, so there is one round.
+# the first routed chip, so setup is repaired with that much in hand.
+#
+# A session runs one round: extraction, repair, detailed routing of the
+# changed nets and extraction again, with a count of the setup, hold, slew,
+# capacitance and fanout violations left. ECO_INPUT names the database to
+# start from (5_route unless set) and ECO_ROUND the round's number. The
+# flow runs one round, since a second one on this stage's output still
+# stops (see the global route below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set input 5_route
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+load_design $input.odb 5_route.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -26,13 +32,14 @@ set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Extraction at the sign-off corners
+# Extraction and reports
 # -----------------------------------------------------------------------------
 
 proc extract_corners {odb name} {
   set results $::env(RESULTS_DIR)
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$results/$name.spef \
-    openroad -no_splash -exit $::eco_dir/extract.tcl >@ stdout 2>@ stderr
+    openroad -no_splash -threads $::env(NUM_CORES) -exit $::eco_dir/extract.tcl \
+    >@ stdout 2>@ stderr
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 $::eco_dir/spef_scale.py $results/$name.spef $factor \
       $results/${name}_$corner.spef >@ stdout
@@ -40,12 +47,58 @@ proc extract_corners {odb name} {
   }
 }
 
-proc report_stage {title} {
+# Violators of the slew, capacitance and fanout limits by class. Pad pins on
+# a net to a chip port are left out, because their load is the board's and
+# no repair here can change it.
+proc limit_violators {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set count [dict create slew 0 capacitance 0 fanout 0]
+  set class ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> name]} {
+      set class $name
+      continue
+    }
+    if {![string match *(VIOLATED)* $line]} {
+      continue
+    }
+    if {$class eq ""} {
+      error "eco: violator outside a section of report_check_types: $line"
+    }
+    regexp {^\s*(\S+)} $line -> pin
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst != "NULL" && [string match PAD* [[$inst getMaster] getType]]} {
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net != "NULL" && [llength [$net getBTerms]] > 0} {
+        continue
+      }
+    }
+    dict incr count $class
+  }
+  return $count
+}
+
+proc report_round {block title} {
   puts "eco: $title"
-  report_worst_slack -max
-  report_worst_slack -min
+  foreach corner {slow fast} {
+    puts [format "eco: %-4s  setup WNS %7.3f ns  hold WNS %7.3f ns" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violations [dict create \
+    setup [sta::endpoint_violation_count max] \
+    hold  [sta::endpoint_violation_count min]]
+  set violations [dict merge $violations [limit_violators $block]]
+  set counts {}
+  dict for {class number} $violations {
+    lappend counts "$class $number"
+  }
+  puts "eco: violations [join $counts {, }]"
+  return [tcl::mathop::+ {*}[dict values $violations]]
 }
 
 proc net_pins {block} {
@@ -64,38 +117,50 @@ proc net_pins {block} {
   return $pins
 }
 
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-
 # -----------------------------------------------------------------------------
-# Extraction of the routed wires
+# Global route of the routed input
 # -----------------------------------------------------------------------------
 
-# A routed database read back keeps no global route, and nets without one
-# stop repair with EST-0104, so the stage's global route is run again
+# This stage ties its fillers to VDD and VSS. Removing them once parasitics
+# are estimated marks the supply nets' parasitics invalid, and every repair
+# command then stops with EST-0104, so they are removed first.
+remove_fillers
+
+# On a routed database the global route is read back from the saved guides,
+# and repair works inside an incremental global route, which gives the nets
+# that it changes their new guides. Guides left by this stage still missed
+# the pins of cells that it had resized in place, so a session on its own
+# 6_1_fill stops in repair with RSZ-0074 (a route that misses a pin), with
+# the guides cleared too (EST-0005, nothing left to read back).
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route
 source $::env(POST_GLOBAL_ROUTE_TCL)
-
 global_route -start_incremental
 estimate_parasitics -global_routing
-extract_corners $results/$input.odb 5_4_eco_before
-report_stage "routed, extracted"
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-if {$setup >= 0.0 && $hold >= 0.0} {
-  file copy -force $results/$input.odb $results/6_1_fill.odb
-  file copy -force $results/5_route.sdc $results/6_1_fill.sdc
-  puts "eco: met without repair"
-  exit
-}
+
+set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
+extract_corners $results/$input.odb 5_4_eco_before$round
+set left [report_round $block "$input, extracted"]
+if {$left == 0} {
+  if {$input ne "6_1_fill"} {
+    file copy -force $results/$input.odb $results/6_1_fill.odb
+    file copy -force $results/5_route.sdc $results/6_1_fill.sdc
+  }
+  puts "eco: met without repair"
+  exit
+}
+set round_start [clock seconds]
+
 set before [net_pins $block]
-remove_fillers
 
 # The kept scan-out buffers refuse a buffer in front of them (RSZ-3006), so
 # they are released while repair_design runs, which removes no buffer.
@@ -115,16 +180,10 @@ repair_timing -setup -setup_margin 0.4 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.0 -verbose
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
-# -----------------------------------------------------------------------------
 # Wires of the changed nets
-# -----------------------------------------------------------------------------
-
 set after   [net_pins $block]
 set changed 0
 foreach net [$block getNets] {
@@ -140,13 +199,10 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: $changed nets to route again"
+puts "eco: round $round, $changed nets to route again"
 global_route -end_incremental
 
-# -----------------------------------------------------------------------------
 # Detailed routing and antennas
-# -----------------------------------------------------------------------------
-
 detailed_route {*}$route_args
 set passes 0
 while {[check_antennas] && $passes < 3} {
@@ -156,16 +212,24 @@ while {[check_antennas] && $passes < 3} {
 }
 check_antennas -report_file $reports/5_4_eco_antennas.log
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  error "eco: the design has unrouted nets after round $round"
 }
+
+orfs_write_db $results/5_4_eco_round$round.odb
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+extract_corners $results/5_4_eco_round$round.odb 5_4_eco_round$round
+set left [report_round $block "round $round, extracted"]
+puts "eco: round $round took [expr {[clock seconds] - $round_start}] s"
+puts "eco: $left violations left after round $round"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
-
-# Result, extracted again
-extract_corners $results/6_1_fill.odb 5_4_eco_after
-report_stage "repaired and routed, extracted"
 puts "eco: done"

@@ -46,6 +46,7 @@ FLOW_PLACE_INPUTS     = $(FLOW_SOURCE_DIR)/config.mk \
                         $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 FLOW_CTS_INPUTS       = $(FLOW_SOURCE_DIR)/config_cts.mk \
                         $(FLOW_SOURCE_DIR)/cts_prepare.tcl \
+                        $(FLOW_SOURCE_DIR)/route_kept.tcl \
                         $(FLOW_SOURCE_DIR)/cts_balance.tcl \
                         $(FLOW_SOURCE_DIR)/cts_repair.tcl \
                         $(FLOW_SOURCE_DIR)/clock_report.tcl
@@ -191,6 +192,18 @@ chain-check-cases: place
 	  fi; \
 	  echo "$$(basename $$case): fails as expected"; \
 	done
+
+# The committed copy of the chain file, flow/chains/bologna.chains, is
+# refreshed by chains-refresh and must equal the placed design's
+.PHONY: chains-refresh chains-compare
+
+chains-refresh: place
+	cp $(FLOW_RESULTS)/bologna.chains $(FLOW_SOURCE_DIR)/chains/bologna.chains
+
+chains-compare: place
+	@diff -u $(FLOW_SOURCE_DIR)/chains/bologna.chains $(FLOW_RESULTS)/bologna.chains \
+	  || { echo "flow/chains/bologna.chains differs from the placed design: run make chains-refresh"; exit 1; }
+	@echo "chains-compare: flow/chains/bologna.chains equals the placed design's chain file"
 
 place-images: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_DIR=$(FLOW_WORK)/images \

@@ -10,11 +10,12 @@
 # north, or further west where it would not fit. VDD, VSS, IOVDD and IOVSS
 # stand for the next free supply pad of that kind.
 
+# The west lanes run north of the supplies, lane 0 at the top, so that
+# each lane's pads face its buffer in the upper west column.
 set pad_order(west) {
-  {IOVDD IOVSS
-   lane0_data[3] lane0_data[2] lane0_data[1] lane0_data[0] lane0_frame
-   VDD VSS
-   lane1_data[3] lane1_data[2] lane1_data[1] lane1_data[0] lane1_frame}
+  {IOVDD IOVSS VDD VSS
+   lane1_data[3] lane1_data[2] lane1_data[1] lane1_data[0] lane1_frame
+   lane0_data[3] lane0_data[2] lane0_data[1] lane0_data[0] lane0_frame}
 }
 
 set pad_order(south) {

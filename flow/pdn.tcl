@@ -21,9 +21,15 @@
 # every SRAM enabled on 15 % of the cycles (48 mW more) the sum stays near
 # 9 mV.
 #
-# Metal5 carries supply only over the SRAMs. Over standard cells its stripes
-# block the via stacks from the Metal1 rails (pdngen then leaves rails open,
-# PDN-0178), and the mesh above needs no help from them.
+# Over the standard cells, Metal5 stripes lie midway between a VSS and a
+# VDD rail and join TopMetal1 at every crossing. pdngen leaves out every
+# Metal1 stack that meets a Metal5 stripe, of either net: a stripe laid over
+# its own net's rail kept 2 of that rail's 8 stacks and got no TopMetal1
+# vias, and stripes run out to the ring left rails open (PDN-0178). Between
+# the rails, 1.9 um from each, a 2 um stripe is clear of both rails' stacks.
+# At 0.103 ohm a square it adds 0.05 ohm/um of horizontal path between the
+# TopMetal1 stripes, beside 0.003 ohm/um for a TopMetal2 stripe, and takes
+# 12 of the 144 Metal5 tracks in each 60.48 um.
 
 # -----------------------------------------------------------------------------
 # Global connections
@@ -70,6 +76,12 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 \
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins \
   -extend_to_core_ring
 
+# Each net's stripe every 16 rows, the VSS stripe 8.5 rows and the VDD
+# stripe 15.5 rows above the core's edge, where the rows' VSS rails stand
+# at whole pairs of rows and the VDD rails half a pair up
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 32.13 \
+  -spacing 24.46
+
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 \
   -offset 20.0 -spacing 5.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 100.0 \
@@ -79,6 +91,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 100.0 \
 # tracks at every rail. Four columns of cuts carry a rail's few tens of uA
 # with well under 1 mV and leave the rest of the tracks free.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # -----------------------------------------------------------------------------
@@ -88,8 +101,12 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # The SRAM supplies (VDD!, VDDARRAY!, VSS!) are upright Metal4 bars over the
 # full macro height. Metal5 stripes cross them every 20 um and reach up to
 # the TopMetal1 mesh above the macro.
+# The halo keeps the core grid's stacks off the macro grid. At 4 um it also
+# took every stack from the rail nearest each SRAM, whose upper enclosures
+# reach into the halo, and those rails drew their current along Metal1 to
+# the SRAM's corners (17.3 mV of VSS drop beside lane buffers 1 and 2, run 13).
 define_pdn_grid -macro -name sram -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
-  -voltage_domains CORE -halo 4.0
+  -voltage_domains CORE -halo 2.0
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.5 -pitch 20.0 -offset 5.0 \
   -spacing 5.0

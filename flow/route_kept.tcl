@@ -1,6 +1,6 @@
 # =============================================================================
 # route_kept.tcl
-# Kept scan-out buffers held again after global routing
+# Kept scan-out buffers held again after a repair
 # =============================================================================
 
 set kept 0
@@ -14,6 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {$kept != 16} {
-  utl::error FLW 961 "$kept scan-out buffers after global routing, 16 expected"
+  utl::error FLW 961 "$kept scan-out buffers found, 16 expected"
 }
 puts "route_kept: $kept scan-out buffers held"

@@ -395,7 +395,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $input disconnect
   }
   $input connect $net
-  $scan_out($chain) setDoNotTouch 1
+}
+
+# Repair after placement must put buffers in front of the scan-out buffers
+# on long chain-end nets, which a held buffer refuses (RSZ-3006, run 18), so
+# they stay free until the clock tree stage holds them again.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  $scan_out($chain) setDoNotTouch 0
 }
 
 # The scan-out buffers were tied low. Tie cells left without a load go.
@@ -416,8 +422,7 @@ proc clean {name} {
   return [string map {\\ {}} $name]
 }
 
-set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS)
-  : [file join [file dirname [info script]] chains bologna.chains]}]
+set chain_file $::env(SCAN_CHAINS)
 file mkdir [file dirname $chain_file]
 set file [open $chain_file w]
 puts $file "# bologna.chains"

@@ -86,6 +86,16 @@ close $summary
 
 report_checks -path_delay max -group_path_count 3 -format end >> $out.txt
 report_checks -path_delay min -group_path_count 3 -format end >> $out.txt
+
+# The SPI target's asynchronous reset from spi_cs_n, timed as recovery and
+# removal against spi_sck, by name
+report_checks -from [get_ports spi_cs_n] -to [get_pins -of_objects [get_cells u_core.u_spi_target.*] -filter "name == RESET_B"] \
+  -path_delay max -format end >> $out.txt
+report_checks -from [get_ports spi_cs_n] -to [get_pins -of_objects [get_cells u_core.u_spi_target.*] -filter "name == RESET_B"] \
+  -path_delay min -format end >> $out.txt
+report_checks -from [get_ports spi_cs_n] -to [get_pins -of_objects [get_cells u_core.u_spi_target.*] -filter "name == RESET_B"] \
+  -path_delay max -digits 3 > ${out}_spi_recovery_path.txt
+
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > ${out}_setup_path.txt
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 > ${out}_hold_path.txt
 

@@ -422,7 +422,7 @@ def check_scan_enable(block, flops):
 # -----------------------------------------------------------------------------
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--chains", default=os.path.join(ROOT, "flow/chains/bologna.chains"))
+parser.add_argument("--chains", default=os.path.join(RESULTS, "bologna.chains"))
 parser.add_argument("--database", default=os.path.join(RESULTS, "3_5_place_dp.odb"))
 parser.add_argument("--case", help="test case that spoils the inputs before the checks")
 arguments = parser.parse_args(sys.argv[1:])

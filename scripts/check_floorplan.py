@@ -38,7 +38,7 @@ def bus(name, high):
 # Signals of each side in their order along it (west and east from south to
 # north, south and north from west to east), and the supply pads of each side
 SIDES = {
-    "west": bus("lane0_data", 3) + ["lane0_frame"] + bus("lane1_data", 3) + ["lane1_frame"],
+    "west": bus("lane1_data", 3) + ["lane1_frame"] + bus("lane0_data", 3) + ["lane0_frame"],
     "south": bus("lane2_data", 3) + ["lane2_frame"] + bus("lane3_data", 3) + ["lane3_frame"],
     "east": bus("host_data", 15) + ["host_valid", "host_sof", "host_ready"],
     "north": ["core_clk", "board_clk", "rst_n", "spi_sck", "spi_cs_n", "spi_mosi",

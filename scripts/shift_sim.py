@@ -58,7 +58,7 @@ parser.add_argument("--stage", choices=["final", "place"], default="final",
                     help="final reads 6_final.v, place writes the netlist from 3_5_place_dp.odb")
 parser.add_argument("--database", help="database to write the netlist from, physical cells included")
 parser.add_argument("--netlist", help="netlist to simulate")
-parser.add_argument("--chains", default=os.path.join(ROOT, "flow/chains/bologna.chains"))
+parser.add_argument("--chains", default=os.path.join(RESULTS, "bologna.chains"))
 parser.add_argument("--work", default=os.path.join(ROOT, "build/shift"))
 parser.add_argument("--cycles", type=int, help="shift cycles of the first window (default three times the longest chain)")
 parser.add_argument("--seed", type=int, default=1)
