@@ -129,13 +129,15 @@ top-layer-cases:
 # Sign-off: the flow to GDS, the signoff command and every own check
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-run signoff-shift-power
+.PHONY: signoff-run signoff-shift-power signoff-capture-power signoff-bist-power
 
 # Every step runs, and the target fails if any of them failed
 SIGNOFF_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
-                top-layer top-layer-cases signoff-run signoff-shift-power
+                top-layer top-layer-cases signoff-run signoff-shift-power \
+                signoff-capture-power signoff-bist-power \
+                handoff handoff-check handoff-check-cases
 
 signoff: gds
 	@failed=""; \
@@ -155,9 +157,86 @@ signoff-shift-power: gds
 	  -D power_mode=shift -D "power_workload=+test=shift +slots=8 +period_ns=10" \
 	  -D power_from=shift_start_ns -D power_to=shift_end_ns
 
+# Power and static IR of the two test modes beyond the specification's
+# workloads: capture with two chirps of traffic at 20 MHz, and the memory
+# BIST march on all six SRAMs at the core clock
+signoff-capture-power: gds
+	$(SIGNOFF) --only power,ir --out $(OUT)/bologna-capture-power \
+	  -D power_mode=capture -D "power_workload=+test=capture +slots=8" \
+	  -D power_from=capture_start_ns -D power_to=capture_end_ns
+
+signoff-bist-power: gds
+	$(SIGNOFF) --only power,ir --out $(OUT)/bologna-bist-power \
+	  -D power_mode=bist -D "power_workload=+test=bist +slots=8 +marches=1" \
+	  -D power_from=bist_start_ns -D power_to=bist_end_ns
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-check handoff-check-cases
+
+HANDOFF_DIR ?= build/handoff
+
+# Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
+HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
+                  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 --eval 'print-%: ; @echo $$($$*)'
+
+# Timing model of one corner from the functional SDC
+# $(1) corner, $(2) its Liberty set in flow/config.mk, $(3) RC corner
+handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(2)_LIB_FILES)" \
+                HANDOFF_SPEF=$(HANDOFF_DIR)/spef/bologna_$(3).spef HANDOFF_SDC=constraints/func.sdc \
+                HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
+                openroad -no_splash -exit scripts/handoff_timing.tcl
+
+# The SPEF of each RC corner of sign-off is the nominal extraction, its
+# capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast
+# one, as flow/eco.tcl scales it
+handoff: gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
+	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/bologna.gds
+	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/lef/bologna.lef \
+	  openroad -no_splash -exit scripts/handoff_abstract.tcl
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/bologna.v
+	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/bologna_physical.v \
+	  openroad -no_splash -exit scripts/handoff_netlist.tcl
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/spef/bologna_rcnom.spef
+	python3 flow/spef_scale.py $(FLOW_RESULTS)/6_final.spef 1.12 $(HANDOFF_DIR)/spef/bologna_rcmax.spef
+	python3 flow/spef_scale.py $(FLOW_RESULTS)/6_final.spef 0.88 $(HANDOFF_DIR)/spef/bologna_rcmin.spef
+	$(call handoff-model,slow_1p08V_125C,SLOW,rcmax)
+	$(call handoff-model,typ_1p20V_25C,TYP,rcnom)
+	$(call handoff-model,fast_1p32V_m40C,FAST,rcmin)
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
+	  constraints/*.tcl $(HANDOFF_DIR)/sdc
+	openroad -python -exit scripts/pinout.py --database $(FLOW_RESULTS)/6_final.odb \
+	  --output $(HANDOFF_DIR)/bologna_pinout.csv
+	openroad -python -exit scripts/chain_defs.py --database $(FLOW_RESULTS)/6_final.odb \
+	  --output $(HANDOFF_DIR)/bologna.chains
+
+HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
+
+# The check reads what make handoff left, and fails where a view is missing
+handoff-check:
+	$(HANDOFF_CHECK)
+
+# Each bad view must make the check fail with its own message
+handoff-check-cases:
+	@mkdir -p $(dir $(HANDOFF_DIR))
+	@for case in tests/cases/handoff/*.py; do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if $(HANDOFF_CHECK) --case $$case > $(HANDOFF_DIR)-case.log 2>&1; then \
+	    echo "$$(basename $$case): check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" $(HANDOFF_DIR)-case.log; then \
+	    echo "$$(basename $$case): check failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff $(HANDOFF_DIR)

@@ -8,7 +8,10 @@
 #
 # Reads the setup.rpt and hold.rpt that signoff writes under
 # timing/MODE/CORNER/, lists the worst path of each, and gives the worst
-# setup and hold path of each mode in full, for the run records.
+# setup and hold path of each mode in full, for the run records. TNS is 0
+# where the worst slack is met. Where it is not, the reports hold only the
+# worst paths, so the sum of their negative slacks is given as a bound and
+# marked with "<=".
 
 import argparse
 import os
@@ -60,7 +63,11 @@ def main():
                 slack, lines = min(found, key=lambda item: item[0])
                 start = next((line.split(":", 1)[1].strip() for line in lines if line.startswith("Startpoint:")), "?")
                 end = next((line.split(":", 1)[1].strip() for line in lines if line.startswith("Endpoint:")), "?")
-                rows.append(f"{mode:<8} {corner:<18} {check:<6} {slack:8.3f}  {start}  ->  {end}")
+                if slack >= 0:
+                    tns = f"{0.0:9.3f}"
+                else:
+                    tns = "<=" + f"{sum(s for s, _ in found if s < 0):.3f}".rjust(7)
+                rows.append(f"{mode:<8} {corner:<18} {check:<6} {slack:8.3f} {tns}  {start}  ->  {end}")
                 if worst is None or slack < worst[0]:
                     worst = (slack, corner, lines)
             title = f"{mode} {worst[1]} {check}: worst slack {worst[0]:.3f} ns"
@@ -69,7 +76,7 @@ def main():
     with open(arguments.output, "w") as output:
         output.write(f"Worst paths of {arguments.run}, written by scripts/worst_paths.py "
                      f"from the sign-off timing reports\n\n")
-        output.write(f"{'mode':<8} {'corner':<18} {'check':<6} {'slack ns':>8}  startpoint  ->  endpoint\n")
+        output.write(f"{'mode':<8} {'corner':<18} {'check':<6} {'slack ns':>8} {'TNS ns':>9}  startpoint  ->  endpoint\n")
         output.write("\n".join(rows) + "\n\n\n")
         output.write("\n\n\n".join(sections) + "\n")
     print(f"worst_paths: {len(rows)} paths listed, {len(sections)} in full, in {arguments.output}")
