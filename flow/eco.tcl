@@ -14,9 +14,11 @@
 # A session runs one round: extraction, repair, detailed routing of the
 # changed nets and extraction again, with a count of the setup, hold, slew,
 # capacitance and fanout violations left. ECO_INPUT names the database to
-# start from (5_route unless set) and ECO_ROUND the round's number. The
-# flow runs one round, since a second one on this stage's output still
-# stops (see the global route below).
+# start from (5_route unless set) and ECO_ROUND the round's number. Where
+# the first round leaves a violation, the flow runs a second session on
+# this stage's 6_1_fill, which mends the slew and capacitance violators by
+# edits alone, since the resizer's repair stops there (see the global route
+# below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
@@ -51,6 +53,7 @@ proc extract_corners {odb name} {
 # a net to a chip port are left out, because their load is the board's and
 # no repair here can change it.
 proc limit_violators {block} {
+  set ::limit_pins {}
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
   set text [sta::redirect_string_end]
@@ -77,8 +80,66 @@ proc limit_violators {block} {
       }
     }
     dict incr count $class
+    lappend ::limit_pins $class $pin
   }
   return $count
+}
+
+# The last slew and capacitance violators after a round, mended by edits
+# that need no global route of their own: the driver of the net takes the
+# next drive strength of its kind, and a macro output gets a buffer beside
+# its pin for all its loads.
+proc mend_limit_violators {} {
+  set mended 0
+  foreach {class pin} $::limit_pins {
+    if {$class ni {slew capacitance}} {
+      continue
+    }
+    set net    [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell   [get_cells -of_objects $driver]
+    set inst   [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box   [$inst getBBox]
+      set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+      set pin_box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set bottom [ord::dbu_to_microns [$box yMin]]
+      set top    [ord::dbu_to_microns [$box yMax]]
+      set y [expr {$y - $bottom < $top - $y ? $bottom - 6.0 : $top + 6.0}]
+      # The buffer is made in the database, since the resizer's own
+      # insert_buffer stops here with EST-0104
+      set block  [ord::get_db_block]
+      set name   eco_limit_$mended
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set output [odb::dbNet_create $block eco_limit_net_$mended]
+      set loads  [get_pins -of_objects $net -filter "direction == input"]
+      foreach load $loads {
+        set load_inst  [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        set load_iterm [$load_inst findITerm [get_property $load lib_pin_name]]
+        $load_iterm disconnect
+        $load_iterm connect $output
+      }
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
+      incr mended
+    } elseif {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> base drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$stronger > $drive && [llength [get_lib_cells */${base}_$stronger]] > 0} {
+          replace_cell [get_full_name $cell] ${base}_$stronger
+          puts "eco: [get_full_name $cell] from [$master getName] to ${base}_$stronger"
+          incr mended
+          break
+        }
+      }
+    }
+  }
+  return $mended
 }
 
 proc report_round {block title} {
@@ -162,23 +223,30 @@ set round_start [clock seconds]
 
 set before [net_pins $block]
 
-# The kept scan-out buffers refuse a buffer in front of them (RSZ-3006), so
-# they are released while repair_design runs, which removes no buffer.
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [string match *u_scan_out* [$inst getName]]} {
-    lappend kept $inst
-    $inst setDoNotTouch 0
+if {$input eq "5_route"} {
+  # The kept scan-out buffers refuse a buffer in front of them (RSZ-3006), so
+  # they are released while repair_design runs, which removes no buffer.
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match *u_scan_out* [$inst getName]]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
   }
-}
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 
-repair_timing -setup -setup_margin 0.4 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin 0.0 -verbose
+  repair_timing -setup -setup_margin 0.4 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.0 -verbose
+} else {
+  # On this stage's own output the resizer's repair stops with RSZ-0074 (see
+  # the global route above), so the slew and capacitance violators that a
+  # round left are mended by edits alone.
+  puts "eco: [mend_limit_violators] drivers mended"
+}
 
 detailed_placement
 check_placement -verbose
