@@ -9,7 +9,8 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone. The reviews recomputed the plan's budgets and
 worked concrete cases through it, and nothing was run for them. Each fault
 below is shown by a failing case. Rows R1 to R10 come from the first review
-and rows S1 to S5 from the second. Row R10a records what the first synthesis
+and rows S1 to S5 from the second. Rows G1 to G6 come from a review of the
+first full pass, on its layout, records and scripts. Row R10a records what the first synthesis
 showed for R10. The plan was corrected for every fault marked fixed, and the
 specification states the corrected design.
 
@@ -49,9 +50,12 @@ marked as not yet covered.
      - Bench run test=resets (a write while ``rst_n`` is low, a write as
        the first transfer after ``rst_n``, reads at the shortest ``spi_cs_n``
        high time, transfers cut by ``spi_cs_n``). Recovery and removal are timed in
-       every mode by the sign-off slack check, which found no miss in run
-       11. Not yet covered: a report of the ``spi_cs_n`` recovery path by
-       name.
+       every mode by the sign-off slack check, which found no miss in runs
+       11 to 18. ``make timing-report`` (mode func, final stage) reports the
+       ``spi_cs_n`` paths by name: recovery 6.51 ns into
+       ``u_spi_target.spi_miso`` and removal 0.65 ns into
+       ``u_spi_target.receive_shift[0]`` at the slow corner, 0.19 ns at the
+       fast one (run 18, the flow's nominal extraction).
    * - R2
      - The output buffer macro times ``B_DOUT`` only from ``B_CLK``, which
        carries the board clock, while a BIST read runs on the core clock. In
@@ -234,5 +238,76 @@ marked as not yet covered.
        the output buffer handover.
      - Bench run test=resets (each reset alone in mid-traffic, and a packet
        and an SPI access right after each reset ends), flush in the Murphi
-       models ``slot_message`` and ``slot_pipeline`` (make model). Not yet
-       covered: the clock-domain crossing check.
+       models ``slot_message`` and ``slot_pipeline`` (make model). The
+       sign-off crossing check passes with each soft-reset hold listed at
+       its synchronizer (runs 12 to 18). It checks the structure of each
+       crossing, and the bench run checks that both sides clear.
+   * - G1
+     - The grid has no Metal5 over the logic, where the specification asks
+       for the grid on Metal5 and the two top metals. The Metal1 rail
+       nearest each SRAM has no via stacks to TopMetal1, because they would
+       reach into the SRAM grid's 4 um halo, and the VSS drop beside lane
+       buffers 1 and 2 reaches 17.3 mV (1.44 %, run 13).
+     - serious
+     - Fixed. Metal5 stripes run over the standard cells, one pair every
+       16 rows, each midway between two rails and joined to TopMetal1 at
+       every crossing. The SRAM grid's halo is 2 um, and the rails next to
+       the SRAMs keep their stacks.
+     - Run 18: global route (Metal5 tracks, overflow), sign-off grid and
+       IR check in func and in shift with random fill, worst drop and rows
+       per rail before and after, IR maps in the run record.
+   * - G2
+     - The flow's constraints leave capture's ``scan_enable`` to
+       ``host_data`` selects untimed, so hold repair put a delay cell behind
+       the ``scan_enable`` pad and capture missed output setup by 0.40 ns,
+       seen only at sign-off (run 17).
+     - serious
+     - Fixed. The flow's constraints time the selects pad to pad on a
+       virtual clock with capture's period, budgets and uncertainty, and
+       ``scan_enable`` to the flip-flops with capture's budget. Paths that
+       the flow still leaves to a sign-off mode are listed with their
+       reason in the plan.
+     - Run 18: the G1 grid, a new placement and the run 17 halo, capture
+       output setup met at sign-off at every corner.
+   * - G3
+     - The post-route repair stage runs once. A second round on its own
+       database stops with EST-0104 in every repair command, so the last
+       violations of a class cannot be fixed by the scripted stage.
+     - moderate
+     - Fixed. The stage removes its fillers before any parasitics are
+       estimated (their removal marked the supply nets' parasitics invalid,
+       the cause of EST-0104), and each round after the first routes
+       globally afresh, because guides left from a round missed the pins of
+       cells it had resized (RSZ-0074). Rounds repeat until no setup, hold,
+       slew, capacitance or fanout violation is left.
+     - The stage run twice in a row on one routed database (run 18 record).
+   * - G4
+     - 25 of 30 mutants are caught on the default draw, 26 needed. The
+       command counts every output in every cycle, valid or not.
+     - moderate
+     - Fixed for the fail mask of the BIST clear cycles, which a status read
+       at a tester's core clock of 125 ns sees. The other four survivors
+       change no output in a defined mode.
+     - Bench run test=bist (status reads in the first transfer after reset
+       and after a BIST start at the tester clock), ``make mutants``: 26 of
+       30.
+   * - G5
+     - Lane 0's pads lie in the lower west and lane buffer 0 at the top of
+       the west column, about 1,000 um apart, so its capture, checker and
+       buffer are spread along the side.
+     - moderate
+     - Fixed. The west pads run from south to north as IOVDD, IOVSS, VDD,
+       VSS, lane 1 and lane 0, so each lane's pads face its buffer.
+     - The floorplan check (west pad order), run 18 (distances from each
+       lane's pads to its buffer, and the lane paths' slack).
+   * - G6
+     - The plan says that the stitching, the chain check and the shift
+       simulation are not written, review rows stand as not yet covered,
+       and the flow writes its chain file into the source tree at every
+       placement.
+     - minor
+     - Fixed. The plan describes what is built, rows R1 and S5 name their
+       cover, and the chain file is written beside the flow's results. The
+       committed copy is refreshed by ``make chains-refresh``.
+     - ``make chains-compare`` in CI, which fails where the committed copy
+       differs from the placed design's.

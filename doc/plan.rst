@@ -287,22 +287,22 @@ Logic cells are the standard cells of the synthesized netlist, without pads,
 macros, buffers and tie cells (the flow removes the buffers that synthesis
 inserts and gives each tie cell load a copy of its own).
 
-==============================  =================  ==============  ==================================
-Figure                          Planning estimate  Recorded        Run
-==============================  =================  ==============  ==================================
-Logic cells at SLOTS 8          none               17,260          first synthesis, commit 3643e96
-Logic cells at SLOTS 4          30,000             14,803          first synthesis, commit 3643e96
-Cell area at SLOTS 8            none               358,545 um2     placement run, commit 3643e96
-Cell area at SLOTS 4            0.55 mm2           not derived
-Flip-flops at SLOTS 8           none               3,271           placement run, commit 3643e96
-Scan flip-flops at SLOTS 8      none               3,269           placement run, commit 3643e96
-Scan chain length               none               not stitched
-==============================  =================  ==============  ==================================
+==============================  =================  =================  ==================================
+Figure                          Planning estimate  Recorded           Run
+==============================  =================  =================  ==================================
+Logic cells at SLOTS 8          none               17,260             first synthesis, commit 3643e96
+Logic cells at SLOTS 4          30,000             14,803             first synthesis, commit 3643e96
+Cell area at SLOTS 8            none               358,545 um2        placement run, commit 3643e96
+Cell area at SLOTS 4            0.55 mm2           about 319,600 um2  first synthesis, run 01
+Flip-flops at SLOTS 8           none               3,271              placement run, commit 3643e96
+Scan flip-flops at SLOTS 8      none               3,269              placement run, commit 3643e96
+Scan chain length               none               204 or 205         chain check, run 14, commit 679e78c
+==============================  =================  =================  ==================================
 
 The cell area is counted as section 12.1 states. The two flip-flops that are
 not scan flip-flops are those of the shift phase counter (section 10.1). The
-chains are not stitched yet. With 3,269 scan flip-flops in 16 chains a chain
-will hold 204 or 205.
+3,269 scan flip-flops are stitched into 16 chains of 204 or 205 (section
+10.2).
 
 
 4 Slot protocol
@@ -401,6 +401,49 @@ is built to 2.5 ns, so that input hold closes with few delay cells, and the
 port registers are placed at the pads. Skew is held under 0.6 ns among the
 flip-flops of each domain. The macro clock pins are early by design (section
 5.1) and are reported apart from the skew.
+
+5.4 Flow constraints
+--------------------
+
+The flow places, builds the tree and repairs against one constraint file,
+with the pad clocks at their functional periods and the test pins free, so
+that scan and BIST paths are repaired with the functional ones. Capture's
+tight paths are timed there with capture's own budgets. The selects from
+``scan_enable`` onto ``host_data`` and ``host_sof`` run pad to pad in 50 -
+20 - 20 - 1.5 = 8.5 ns, on a virtual clock with capture's period, port
+delays and uncertainty. ``scan_enable`` to the flip-flops has capture's
+28.5 ns less the core clock's uncertainty (28.0 ns), which leaves room for
+the delay chain behind its pad that capture's hold needs.
+
+The paths below are timed by a sign-off mode and not by the flow's file.
+The first three run through the same cells as a functional path that the
+flow times with a budget at least 4.5 ns tighter, and their clocks arrive
+through test-mode branches whose latency is within 1.5 ns of the functional
+one. The two scan paths have no functional twin. Their slack is read at
+sign-off, and the post-route repair stage does not see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Sign-off mode and budget
+     - Functional path timed by the flow
+   * - Core-clock flip-flops to ``host_valid`` and ``host_sof``
+     - capture, 28.5 ns
+     - board clock to the same pads, 12.8 ns
+   * - ``lane?_frame`` and ``host_ready`` to the group-clock flip-flops
+     - capture, 28.5 ns
+     - board clock, 24 ns and 14 ns
+   * - ``spi_mosi`` to the group-clock flip-flops
+     - capture, 28.5 ns
+     - SPI clock, 10 ns from the falling edge
+   * - Lane data pads to the first flip-flop of each chain (setup)
+     - shift, 24 ns, and capture, 28.5 ns
+     - none
+   * - Chain ends through the scan-out buffers to ``host_data``
+     - shift, against the forwarded clock on ``host_sof``
+     - none
 
 
 6 Memories
@@ -652,11 +695,38 @@ launched by group 0. At each step between groups the receiving flip-flop
 shifts 10 ns before the sender changes, so no lockup latch is needed. A step
 the other way, from an earlier group to a later one, would let data race
 through in one cycle. The project's chain check and the shift simulation on
-the final netlist must both reject it. No chain ends on the first stage of a
-synchronizer. Scan is inserted and stitched by the project's own scripts on
-the database. The flow swaps the flip-flops for their scan twins after the
-floorplan and ties their scan enable to the ``scan_enable`` pad. The
-stitching, the chain check and the shift simulation are not written yet.
+the final netlist both reject it. No chain ends on the first stage of a
+synchronizer.
+
+Scan is inserted and stitched by the project's own scripts on the database.
+The flow swaps the flip-flops for their scan twins after the floorplan and
+ties their scan enable to the ``scan_enable`` pad. After global placement,
+once the groups are balanced, ``flow/scan_stitch.tcl`` orders each group
+along a Hilbert curve over the core and cuts it into one run per chain, each
+run going to the chain that ends nearest to it. A flip-flop on the falling
+edge of a group clock takes the first place of its group's run, where it
+shifts after its own group and before the later one. The script writes the
+chains to ``flow/chains/bologna.chains``.
+
+The chain check ``scripts/check_chains.py`` (``make chain-check``) reads that
+file and the placed database. It follows each flip-flop's clock back to its
+group gate, and checks the number of chains, lengths within one, a quarter of
+each chain in each group, the order 3, 2, 1, 0 with no forward step, no chain
+end on a synchronizer's first stage, every link wired as listed, the scan-in
+and scan-out pads, and the scan enable of every scan flip-flop from its pad.
+The shift simulation ``scripts/shift_sim.py`` (``make shift-sim``) runs the
+netlist without delays in Verilator at the 100 MHz pad clock. It shifts three
+windows of walking ones, walking zeros and random fill through every chain,
+compares each bit at ``host_data`` with the bit shifted in L - 1 shift
+cycles earlier (L being the chain's length), and checks ``host_sof`` against
+the phase at every pad edge. The second window follows three capture edges
+and the third a pulse on ``rst_n``, so that both must find the phase counter
+cleared. CI runs the chain check and the simulation on the placed design,
+and ``make signoff`` runs the simulation on the final netlist. Each is seen
+to fail on its bad inputs in ``tests/cases/chains/`` and
+``tests/cases/shift/`` (``make chain-check-cases``, ``make
+shift-sim-cases``), among them a forward step and a swapped pair of
+flip-flops.
 
 
 11 Pads
@@ -676,8 +746,8 @@ There are 67 pads. Inputs use ``sg13g2_IOPadIn``, the host outputs use
      - Supplies
      - Count
    * - West
-     - ``lane0_data[3:0]``, ``lane0_frame``, ``lane1_data[3:0]``,
-       ``lane1_frame``
+     - ``lane1_data[3:0]``, ``lane1_frame``, ``lane0_data[3:0]``,
+       ``lane0_frame``
      - 1 VDD and VSS, 1 IOVDD and IOVSS
      - 14
    * - South
@@ -704,9 +774,11 @@ Every pad is kept at least 1 um from its neighbours and from the corners,
 because the VDD and IOVDD pads break the contact and TopVia2 spacing rules
 where they abut another pad. The pads of a side stand in one or two groups,
 each spread evenly over its stretch of the side. The west and east sides hold
-one group each, from south to north. On the west side the IOVDD and IOVSS pads
-come first, then lane 0, VDD and VSS, and lane 1, so lane 0 takes the lower
-half of the side and lane 1 the upper half. On the south side the supply pads
+one group each, from south to north. On the west side the IOVDD, IOVSS, VDD
+and VSS pads come first, then lane 1 and lane 0, so that lane 0's pads face
+lane buffer 0 at the top of the west column and lane 1's stand just below
+them, beside lane buffer 1. Lanes 2 and 3 have no buffer on the west side,
+so the supplies take the lower part of it. On the south side the supply pads
 stand in the west part, and the ten lane 2 and 3 pads are packed against the
 east corner, from 818 um to 1,627 um along the die edge. On the north side one
 supply pair stands in the west part, and the ten signals and the second pair
@@ -865,12 +937,22 @@ a via stack of at most four cut columns under each stripe, which carries a
 rail's current with little drop and leaves the Metal2 to Metal4 tracks mostly
 free. Signals route on Metal2 to Metal5.
 
-Metal5 carries supply only over the SRAMs. Their supplies are upright Metal4
-bars over the full macro height, crossed by horizontal Metal5 stripes 2.5 um
-wide every 20 um that also connect up to TopMetal1. A Metal5 grid over the
-standard cells was tried first, and the grid tool then left Metal1 rails
-unconnected, because the Metal5 stripes blocked the via stacks. The cells are
-therefore fed from TopMetal1 directly through the via stack.
+Over the standard cells, Metal5 stripes 2 um wide run horizontally, one pair
+every 60.48 um (16 rows), and join TopMetal1 at every crossing. Each lies
+midway between a VSS and a VDD rail, 1.9 um from both, because the grid tool
+leaves out every Metal1 via stack that meets a Metal5 stripe, of either net.
+A stripe laid over a rail of its own net kept 2 of that rail's 8 stacks and
+got no TopMetal1 vias, so the stripes lie clear of the stacks, and the rails
+reach the grid through the stacks beside them. The Metal5 stripes add a
+horizontal path between the TopMetal1 stripes and take 12 of the 144 Metal5
+tracks in each 60.48 um.
+
+The SRAM supplies are upright Metal4 bars over the full macro height, crossed
+by horizontal Metal5 stripes 2.5 um wide every 20 um that also connect up to
+TopMetal1. The SRAM grid keeps the core grid 2 um from each macro. With 4 um,
+the grid tool left out every stack of the rail nearest each SRAM, whose upper
+enclosures reached into the halo, and that rail drew its current along the
+Metal1 rail to the macro's corners (run 13).
 
 13.2 Drop budget
 ----------------
@@ -891,21 +973,20 @@ supply fed at the five VDD and five VSS pads.
 =================================  =================  ==================  ========
 Figure                             Full-load traffic  Shift, random fill  Run
 =================================  =================  ==================  ========
-Power                              42.45 mW           18.08 mW            13
-Static drop, VDD                   4.52 mV (0.38 %)   1.92 mV (0.16 %)    13
-Static drop, VSS                   17.3 mV (1.44 %)   4.81 mV (0.40 %)    13
+Power                              42.18 mW           18.39 mW            18
+Static drop, VDD                   4.88 mV (0.41 %)   1.71 mV (0.14 %)    18
+Static drop, VSS                   4.51 mV (0.38 %)   1.62 mV (0.14 %)    18
 Limit at the workload's power      19.2 mV (1.6 %)    19.2 mV (1.6 %)
 =================================  =================  ==================  ========
 
-Traffic sets the grid. Its VSS drop concentrates in the row next to the
-logic-facing edge of lane buffers 1 and 2, where it reaches 17.3 mV against
-2 to 4 mV elsewhere. The Metal1 rail nearest each SRAM has no via stacks to
-TopMetal1 along the macro's width, because the grid generator leaves out
-every stack whose upper enclosure reaches into the SRAM grid's 4 um halo.
-Below lane buffer 1 and above lane buffer 2 that rail is VSS, and its cells
-draw their ground current along 686 um of Metal1 rail. A trial with a 2 um
-halo cut the VSS drop to 3.65 mV (0.30 %), but failed other checks on its
-new placement and was not taken (run 17).
+Traffic sets the grid, with the worst VDD drop on the rail below lane
+buffer 1, where the SRAM clock buffers and port registers stand, and the
+worst VSS drop near the slot tracker. Before the rails next to the SRAMs had
+their stacks (run 13), the rail below lane buffer 1 read 17.3 mV of VSS
+drop (1.44 %), because it drew its ground current along 686 um of Metal1
+rail. Memory BIST on all six SRAMs draws more than either workload,
+47.61 mW with 5.93 mV (0.49 %) of VDD drop (run 18), since every SRAM is
+accessed on every core cycle.
 
 
 14 Sign-off configuration
@@ -919,6 +1000,9 @@ edge, as at any pad. Power and static IR are judged on the full-load traffic
 window of the bench run test=workload. The IR drop of scan shift is judged by
 a variant of the same configuration, run with ``-D power_mode=shift`` and the
 shift run's window (``make signoff-shift-power``), with the same limits.
+Capture traffic and the BIST march are judged in the same way (``make
+signoff-capture-power`` and ``make signoff-bist-power``), beyond the two
+workloads of the requirements.
 
 The project's scripts cover the targets that ``signoff`` does not measure.
 They are listed below with the script that covers each. Every script is seen

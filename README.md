@@ -10,83 +10,85 @@ memory BIST and staggered-clock scan.
 
 <img src="runs/images/layout.png" width="420" alt="final layout">
 
-The picture shows the final GDS of run 13 with seal ring and metal fill:
+The picture shows the final GDS of run 18 with seal ring and metal fill:
 lane buffer pairs in the west column, the output buffer pair facing the host
 pads on the east side.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. It is **not signed
+off**: the whole `signoff run` on its layout (run 18) ends in SIGNOFF
+OPEN, with every check passed but the top-layer item of the routing check,
+a fault of the command that stands in `signoff/pending` with a `tool:`
+reason. `make signoff` from a clean checkout of this commit (run 19)
+follows and is recorded in `runs/`. The integration notes for the chip
+team are in `doc/integration.rst`, and `make handoff` builds the views.
+
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` (run 16,
-commit 1ac21ec, on the layout of run 13) ended in SIGNOFF OPEN: 28 checks
-passed, the record item among them, and two items stay open. The release
-run 14 (`make signoff` from a clean checkout of 679e78c) rebuilt that layout
-bit for bit, passed every own check and every bad input, and failed only
-the record item, because `runs/signoff.csv` did not exist yet; run 15
-recorded it. Hold and static IR, the headline targets, are closed in shift
-and func mode, and so are setup in every mode, the clock tree, DRC with
-density, LVS, crossings and the electrical limits. The open items stand in
-`signoff/pending` with their figures:
+Everything the requirements ask for is closed but the one item below, and
+hold and static IR, the headline targets, are closed in shift and func mode.
 
-- `bologna:mutants:all`: 25 of 30 mutants caught on the default draw, 26
-  needed. The five survivors change no output in a defined mode, and the
-  proof that would set them aside does not finish at this size.
 - `bologna:routing:top_layer`, a `tool:` row: the check counts the pins of
   the kit's I/O cells and bond pads, which reach TopMetal2 on every signal
-  pad, so no chip with a pad ring passes it. The own check `make top-layer`
-  stands in and finds no signal wire above Metal5.
+  pad (49 nets flagged, each at its bond pad), so no chip with a pad ring
+  passes it. It was tried again with signoff 1.6d and still counts them.
+  The own check `make top-layer` stands in and finds no signal wire above
+  Metal5.
 
-**RTL freeze** is declared here. The RTL is unchanged since commit 3643e96,
-and no run of the first full pass called for a change. The frozen floorplan
-has a die of 1,947 x 2,666 um (5,190,702 um2) and a core of 1,226.4 x
-1,942.92 um. Later RTL changes need a reason from a report, a review or a
-failing test.
+**RTL freeze** stands. The RTL is unchanged since commit 3643e96. The
+frozen floorplan has a die of 1,947 x 2,666 um (5,190,702 um2, the locked
+goal) and a core of 1,226.4 x 1,942.92 um.
 
 The table below gives each target of the requirements against its measured
-result, with the run and commit that each figure comes from. Sign-off
-figures are at the slow corner with OCV unless named. Runs 13 to 16 share
-one layout, and the own checks are those of the release run 14.
+result, with the run and commit that each figure comes from. Run 18 is the
+flow, the whole sign-off (with `--record`), its power variants and the own
+checks on the layout of commit e4dc28b. Sign-off figures are at the slow
+corner with 5 % OCV unless named.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Hold, every mode, slow and fast | >= 0 | 0.027 ns worst (func, shift, capture, bist) | run 13, a9acc9b | closed |
-| Static IR, func traffic, per rail | 1.6 % at the workload's power | VDD 0.38 %, VSS 1.44 % (42.45 mW) | run 13, a9acc9b | closed |
-| Static IR, shift with random fill, per rail | 1.6 % | VDD 0.16 %, VSS 0.40 % (18.08 mW) | run 13, a9acc9b | closed |
-| Core clock, func and bist | 8.474 ns, WNS >= 0 | 0.031 ns | run 13, a9acc9b | closed |
-| Shift (10 ns pad, 40 ns groups) and capture (50 ns) | WNS >= 0 | met at slow and fast | run 13, a9acc9b | closed |
-| Port budgets at 8 pF, port skew | as locked | met | run 13, a9acc9b | closed |
-| Board clock insertion | < 3.5 ns | 2.80 ns max (slow) | run 14, 679e78c | closed |
-| Skew per domain, func | < 0.6 ns | core 0.41, board 0.49, SPI 0.01 ns (slow) | run 14, 679e78c | closed |
-| Skew per group clock, shift | < 0.6 ns | 0.42 ns worst (slow) | run 14, 679e78c | closed |
-| Clock-pin slew, typical | 150 ps | none over | run 13, a9acc9b | closed |
-| Hold buffers | < 8 % of cell area | 2.49 % | run 14, 679e78c | closed |
-| DRC (kit deck with density), LVS | clean | 0 markers, pass | run 13, a9acc9b | closed |
+| Hold, every mode, slow and fast | >= 0 | 0.074 ns worst (capture, fast, `lane3_frame`) | run 18, e4dc28b | closed |
+| Static IR, func traffic, per rail | 1.6 % at the workload's power | VDD 0.41 %, VSS 0.38 % (42.18 mW) | run 18, e4dc28b | closed |
+| Static IR, shift with random fill, per rail | 1.6 % | VDD 0.14 %, VSS 0.14 % (18.39 mW) | run 18, e4dc28b | closed |
+| Setup, func and bist (core clock 8.474 ns) | WNS >= 0 | 0.089 ns (`spi_miso` output), 0.169 ns register to register | run 18, e4dc28b | closed |
+| Setup, shift and capture | WNS >= 0 | 0.894 ns and 0.782 ns | run 18, e4dc28b | closed |
+| Port budgets at 8 pF, port skew | as locked | met | run 18, e4dc28b | closed |
+| Board clock insertion | < 3.5 ns | 2.66 ns max (slow) | run 18, e4dc28b | closed |
+| Skew per domain, func | < 0.6 ns | core 0.47, board 0.44, SPI 0.01 ns (slow) | run 18, e4dc28b | closed |
+| Skew per group clock, shift | < 0.6 ns | 0.35 ns worst (slow) | run 18, e4dc28b | closed |
+| Clock-pin slew, typical | 150 ps | 91.6 ps worst | run 18, e4dc28b | closed |
+| Hold buffers | < 8 % of cell area | 2.24 % | run 18, e4dc28b | closed |
+| Grid on Metal5 and the two top metals | as specified | Metal5 stripes over logic and SRAMs, TopMetal1/TopMetal2 mesh and ring | run 18, e4dc28b | closed |
+| DRC (kit deck with density), LVS | clean | 0 markers, pass | run 18, e4dc28b | closed |
 | Starting utilization | 53 % | 52.98 % | run 02, 3643e96 | closed |
-| Pads, sides | 67, as planned | 67, checked | run 14, 679e78c | closed |
-| Cells | about 30,000 | 17,260 logic cells at SLOTS 8 (14,803 at 4) | run 01, 2ca152f | planned size corrected |
-| Lost packets at full load | 0 | 0 | bench test=workload, run 13 | closed |
-| Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload, run 13 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 | run 16, 1ac21ec | open, listed |
-| Coverage | 90 % lines and branches | 99.8 % lines, 99.4 % branches | run 13, a9acc9b | closed, in CI |
-| Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 14, 679e78c | closed |
-| Scan shift simulation, final netlist | every chain | 7,921 bits in three windows, no error | run 14, 679e78c | closed |
-| Memory BIST, final netlist | pass | two marches, six SRAMs | run 14, 679e78c | closed |
-| Four-state reset simulation | no control output unknown | none unknown | run 14, 679e78c | closed |
+| Pads, sides | 67, as planned | 67, checked | run 18, e4dc28b | closed |
+| Cells | ceiling 35,000 | 17,261 logic cells | run 18, e4dc28b | closed |
+| Lost packets at full load | 0 | 0 | bench test=workload, run 18 | closed |
+| Drain, board cycles per word | <= 2.0 | 2.0 | bench test=workload, run 18 | closed |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 18, e4dc28b | closed |
+| Coverage | 90 % lines and branches | 99.8 % lines, 99.4 % branches | run 18, e4dc28b | closed |
+| Scan chains | 16, equal, a quarter per group | 16 of 204 and 205, 51 or 52 per group | run 18, e4dc28b | closed |
+| Scan shift simulation, final netlist | every chain | 7,921 bits in three windows, no error | run 18, e4dc28b | closed |
+| Memory BIST, final netlist | pass | two marches, six SRAMs, 5,169 core cycles each | run 18, e4dc28b | closed |
+| Four-state reset simulation | no control output unknown | none unknown | run 18, e4dc28b | closed |
+| Power and IR, capture and bist (beyond the two workloads) | 1.6 % | capture 7.35 mW, 0.09 %; bist 47.61 mW, 0.49 % | run 18, e4dc28b | reported |
 | Slot protocol models | pass | both pass, 39 s and 131 s | make model, 2ca152f | closed |
 
-Weaknesses found and not fixed: the VSS drop in func mode concentrates in
-the row next to the logic-facing edge of lane buffers 1 and 2 (17.3 mV
-there, 1.44 % against the limit of 1.6 %, and 2 to 4 mV elsewhere). That
-row's VSS rail has no via stacks to TopMetal1 along the SRAM's 686 um
-width, while the rails below it have seven, so its cells draw their ground
-current along the Metal1 rail. The grid generator leaves out every stack on
-the rail nearest a macro, whose upper enclosure reaches into the SRAM
-grid's 4 um halo (the output buffers' nearest rails are VDD and lack them
-too). A trial with a 2 um halo (run 17) cut the VSS drop to 0.30 %, but its
-new placement failed capture's output setup on `host_data` by 0.40 ns,
-through a hold cell that repair had put behind the `scan_enable` pad, and
-four clock pins read 155 ps, so it was not taken. The post-route repair stage runs one
-round only, because a second round on its own database stops with
-EST-0104.
+Memory BIST with all six SRAMs running the march draws more power (47.61
+mW) and more VDD drop (0.49 %) than full-load traffic, because every SRAM
+is accessed on every core cycle (15.5 mW of macro power). It stays well
+within the limit. The own checks' figures, the worst path of every mode and
+corner, and the drop per rail before and after the Metal5 grid are in
+`runs/18-grid-metal5.rst` and `runs/18-worst-paths.txt`.
+
+Weaknesses found and not fixed: lane 1's pads stand 200 to 800 um south of
+lane buffer 1, since the west side is evenly spread and lane 0 takes its
+top. The flow's count of fanout violations includes antenna diodes, which
+sign-off counts as capacitance only. A second post-route repair round on
+the stage's own output cannot use the resizer (RSZ-0074 and EST-0104), so
+it mends the last slew and capacitance violators by direct edits and leaves
+setup and hold to the first round.
 
 ## Building and testing
 
@@ -97,18 +99,19 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench and its mutants under `signoff` (`--only
 lock,design,bench,mutants`), coverage (`--only lock,design,coverage`), the
 flow through detailed placement with scan stitching, the floorplan check and
-the chain check with their bad inputs, the scan shift simulation on the
-placed netlist, and `signoff run --early` on the placed database. From a
-clean checkout with an empty HOME it took 10.1 minutes on 8 threads
-(commit 679e78c).
+the chain check with their bad inputs, a comparison of the committed chain
+file with the placed design's, the scan shift simulation on the placed
+netlist, and `signoff run --early` on the placed database. From a clean
+checkout with an empty HOME it took 9.0 minutes on 8 threads (commit
+a113edb).
 
 `make signoff` builds the chip from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
-detailed routing, post-route repair, final report, seal ring and fill), then
-runs every own check with its bad inputs, the whole `signoff run` and the
-shift-power variant. From a clean checkout it took 72 min 53 s on 8
-threads (run 14, commit 679e78c), of which the flow took 40 min 40 s. It
-fails when any step fails, and lists them.
+detailed routing, post-route repair in up to two rounds, final report, seal
+ring and fill), then runs every own check with its bad inputs, the whole
+`signoff run`, the power variants of shift, capture and bist, and `make
+handoff` with the check of its views. It fails when any step fails, and
+lists them. Its time from a clean checkout is that of run 19.
 
 Other targets:
 
@@ -117,6 +120,9 @@ Other targets:
 | `make bench`, `make coverage`, `make mutants` | the testbench under `signoff` |
 | `make place`, `make gds` | the flow to detailed placement or to the filled GDS (ORFS, 8 threads) |
 | `make signoff-run`, `make signoff-shift-power` | the whole sign-off, and power and IR in shift |
+| `make signoff-capture-power`, `make signoff-bist-power` | power and IR of capture traffic and of the BIST march |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff`, and the check of their files and ports |
+| `make chains-refresh`, `make chains-compare` | the committed chain file refreshed from, or compared with, the placed design |
 | `make floorplan-check`, `make chain-check` | floorplan, pad, scan and chain rules of the placed chip |
 | `make shift-sim`, `make bist-sim`, `make reset-sim` | scan shift, memory BIST and four-state reset simulation of the final netlist |
 | `make hold-share`, `make clock-check`, `make top-layer` | hold cell share, clock insertion and skew, signal wiring layers of the final layout |
@@ -142,8 +148,8 @@ Python 3, and rumur (from Debian's packages) for the models.
 | `models/` | Murphi models of the slot protocol |
 | `constraints/` | one SDC per mode (func, shift, capture, bist) and the flow's SDC |
 | `flow/` | ORFS configuration, the project's hook scripts and stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the hand-off and report scripts |
 | `signoff/` | sign-off configuration, locked limits, crossing list, open items |
-| `doc/` | specification, interface, slot protocol, design review |
+| `doc/` | specification, interface, slot protocol, design review, integration notes |
 | `runs/` | run table, run records, worst paths, pictures |
 | `tests/` | benches of the own checks; `tests/cases/` holds their bad inputs |
