@@ -17,3 +17,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 16-final,1ac21ec,whole signoff on run 13 layout,0.031,0.000,0.027,0,0,450459,SIGNOFF OPEN; 28 passed; open mutants and top-layer tool row
 17-grid-halo-trial,trial of a 2 um SRAM grid halo (not taken),make signoff and recorded signoff,-0.395,-0.859,0.037,0,0,446709,VSS drop 1.44 to 0.30 %; capture output setup and 4 clock pins failed; change not taken
 18-grid-metal5,e4dc28b,whole signoff of the filled GDS with --record,0.089,0.000,0.074,0,0,450490,Metal5 grid over the logic; 2 um SRAM halo; capture selects timed in the flow; west pads lane 1 then lane 0; second post-route round; SIGNOFF OPEN with only the top-layer tool row
+19-release,5a13d68,make signoff from a clean checkout,0.089,0.000,0.074,0,0,450490,layout equal to run 18; every step passed; SIGNOFF OPEN with only the top-layer tool row; record passed; 84 min 14 s on 8 threads (flow 48 min 36 s)

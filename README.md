@@ -16,13 +16,17 @@ pads on the east side.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. It is **not signed
-off**: the whole `signoff run` on its layout (run 18) ends in SIGNOFF
-OPEN, with every check passed but the top-layer item of the routing check,
-a fault of the command that stands in `signoff/pending` with a `tool:`
-reason. `make signoff` from a clean checkout of this commit (run 19)
-follows and is recorded in `runs/`. The integration notes for the chip
-team are in `doc/integration.rst`, and `make handoff` builds the views.
+Release 1.0 is commit 5a13d68. It is **not signed off**: the whole
+`signoff run` on its layout ends in SIGNOFF OPEN, with every check passed
+but the top-layer item of the routing check, a fault of the command that
+stands in `signoff/pending` with a `tool:` reason. `make signoff` from a
+clean checkout of that commit (run 19, 8 threads) took 84 min 14 s, of
+which the flow took 48 min 36 s, rebuilt the layout of run 18 with equal
+netlist, DEF and parasitics, and passed every step: the own checks and
+their bad inputs, the whole sign-off with its record item, the power
+variants, and the hand-off views with their check. The integration notes
+for the chip team are in `doc/integration.rst`, and `make handoff` builds
+the views.
 
 ## Status
 
@@ -111,7 +115,8 @@ detailed routing, post-route repair in up to two rounds, final report, seal
 ring and fill), then runs every own check with its bad inputs, the whole
 `signoff run`, the power variants of shift, capture and bist, and `make
 handoff` with the check of its views. It fails when any step fails, and
-lists them. Its time from a clean checkout is that of run 19.
+lists them. From a clean checkout it took 84 min 14 s on 8 threads (run
+19, commit 5a13d68).
 
 Other targets:
 
