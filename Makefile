@@ -9,6 +9,7 @@ SIGNOFF := signoff run $(CONFIG)
 OUT     := build/signoff
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all ci bench mutants coverage early model tracker-unit signoff clean
 

@@ -487,8 +487,10 @@ may start at once after ``rst_n`` rises, provided ``rst_n`` rose while
 ----------------
 
 All registers are 16 bits wide. A read of an address not listed returns 0 and
-a write to it is ignored, as is a write to a read-only register. The map is
-given below, with l the lane number 0 to 3.
+a write to it is ignored, as is a write to a read-only register. A bit of a
+W1C register is cleared by writing 1 to it and kept by writing 0. The map is
+given below, with l the lane number 0 to 3. ``LANE_STATUS`` exists from
+release 1.1 on (section 5.5). In release 1.0 address 0x06 is not listed.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +504,8 @@ given below, with l the lane number 0 to 3.
    * - 0x00
      - ``ID``
      - RO
-     - 0xB010
-     - Chip identifier
+     - 0xB011
+     - Chip identifier, 0xB010 in release 1.0
    * - 0x01
      - ``CTRL``
      - RW
@@ -529,6 +531,11 @@ given below, with l the lane number 0 to 3.
      - RO
      - 0x0000
      - Slots in use
+   * - 0x06
+     - ``LANE_STATUS``
+     - W1C
+     - 0x0000
+     - Lanes that failed, were erased or dropped a header
    * - 0x08 + l
      - ``LANE_ERRORS[l]``
      - RW
@@ -579,6 +586,9 @@ Register         Bits       Field
 ``BIST_STATUS``  7:4        Fail mask of lane buffers 0 to 3
 ``BIST_STATUS``  9:8        Fail mask of output buffers 0 and 1
 ``SLOT_STATUS``  SLOTS-1:0  Bit k is 1 while slot k is in use
+``LANE_STATUS``  3:0        Bit l is set when a packet of lane l fails
+``LANE_STATUS``  7:4        Bit 4 + l is set when lane l is erased
+``LANE_STATUS``  11:8       Bit 8 + l is set when a header of lane l is dropped
 ===============  =========  ==========================================================
 
 A slot times out when the number of ticks since it opened reaches
@@ -619,6 +629,44 @@ A packet that is dropped and then fails its CRC counts in both
 ``LANE_DROPS`` and ``LANE_ERRORS``. A packet with a bad header counts only as
 an error, because it never reaches the tracker. A packet lost to a reset is
 not counted.
+
+5.4 Lane status
+---------------
+
+``LANE_STATUS`` holds one flag for each of the first twelve counters, so
+that software can find the lanes that need attention in one read. Bit l is
+set by each event that ``LANE_ERRORS[l]`` counts, bit 4 + l by each event of
+``LANE_ERASURES[l]`` and bit 8 + l by each event of ``LANE_DROPS[l]``. A flag
+is set in the core cycle in which its counter counts the event, and it is set
+whatever the counter holds, at 0xFFFF too. A flag stays set until it is
+cleared by a write or by ``rst_n``. Bits 15:12 read 0.
+
+A write clears each flag whose data bit is 1 and leaves the others. It acts
+in the core cycle in which a write to a counter would load the counter, so
+the two writes have the same timing. An event in the core cycle in which a
+clearing write acts leaves its flag set, as an event in the cycle of a write
+to a counter leaves the written value plus one. A read returns the flags
+without changing them.
+
+Like the counters, ``LANE_STATUS`` is reset by ``rst_n`` alone. Soft resets
+and bist mode leave it unchanged, and no event sets a flag in bist mode,
+since the datapath is held in reset there.
+
+5.5 Revisions
+-------------
+
+Software tells the releases apart by ``ID``. The registers of each release
+are listed below.
+
+=======  ==========  ==============================================================
+Release  ``ID``      Registers
+=======  ==========  ==============================================================
+1.0      0xB010      All of section 5.1 apart from ``LANE_STATUS``
+1.1      0xB011      All of section 5.1, with ``LANE_STATUS`` at 0x06
+=======  ==========  ==============================================================
+
+A read of 0x06 on release 1.0 returns 0 and a write to it is ignored, so
+software written for release 1.1 sees no flag set there.
 
 
 6 Lane enables
@@ -986,6 +1034,11 @@ ports, which the pins cannot always reach, are given in section 4.10
    * - An SPI write to a counter in the cycle of a count event
      - The counter holds the written value plus one, stopping at 0xFFFF.
    * - An SPI read of a counter as it counts
+     - Either the old or the new value is returned. The order is free.
+   * - An SPI write to ``LANE_STATUS`` that clears a flag in the cycle of an
+       event that sets it
+     - The flag stays set (section 5.4).
+   * - An SPI read of ``LANE_STATUS`` as a flag is set
      - Either the old or the new value is returned. The order is free.
    * - A lane enable changed while a packet of that lane is in progress
      - The packet completes and is checked. Closing uses the new enables at
