@@ -20,7 +20,8 @@ all: place
 # floorplan rules and the scan chains
 # ----------------------------------------------------------------------------
 
-ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early
+ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early \
+    eco-mutants eco-chains-release eco-chains-release-cases
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench
@@ -132,17 +133,22 @@ top-layer-cases:
 
 .PHONY: signoff-run signoff-shift-power signoff-capture-power signoff-bist-power
 
-# Every step runs, and the target fails if any of them failed
+# Every step runs, and the target fails if any of them failed. Release 1.0
+# is rebuilt and signed off first, then the patch of release 1.1 is laid
+# out and signed off. The patch's steps are skipped when its layout fails.
 SIGNOFF_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
                 signoff-capture-power signoff-bist-power \
-                handoff handoff-check handoff-check-cases
+                handoff-1.0 handoff-1.0-check handoff-check-cases \
+                eco-layout $(ECO_STEPS) handoff handoff-check
 
 signoff: gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
+	  case "$$failed $$step" in *eco-layout*eco-*|*eco-layout*handoff*) \
+	    echo "== $$step skipped, the patch has no layout"; failed="$$failed $$step"; continue;; esac; \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -175,9 +181,12 @@ signoff-bist-power: gds
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-check-cases
+.PHONY: handoff handoff-1.0 handoff-views handoff-check handoff-check-cases
 
-HANDOFF_DIR ?= build/handoff
+# make handoff builds the views of release 1.1 from the patch's layout, and
+# make handoff-1.0 those of release 1.0 from the release's own
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 
 # Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
 HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
@@ -187,33 +196,39 @@ HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
 # $(1) corner, $(2) its Liberty set in flow/config.mk, $(3) RC corner
 handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(2)_LIB_FILES)" \
                 HANDOFF_SPEF=$(HANDOFF_DIR)/spef/bologna_$(3).spef HANDOFF_SDC=constraints/func.sdc \
-                HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
+                HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
                 openroad -no_splash -exit scripts/handoff_timing.tcl
+
+handoff: eco-layout
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-1.0: gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0
 
 # The SPEF of each RC corner of sign-off is the nominal extraction, its
 # capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast
 # one, as flow/eco.tcl scales it
-handoff: gds
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/bologna.gds
-	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/lef/bologna.lef \
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/bologna.gds
+	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/lef/bologna.lef \
 	  openroad -no_splash -exit scripts/handoff_abstract.tcl
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/bologna.v
-	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/bologna_physical.v \
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/netlist/bologna.v
+	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/bologna_physical.v \
 	  openroad -no_splash -exit scripts/handoff_netlist.tcl
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/spef/bologna_rcnom.spef
-	python3 flow/spef_scale.py $(FLOW_RESULTS)/6_final.spef 1.12 $(HANDOFF_DIR)/spef/bologna_rcmax.spef
-	python3 flow/spef_scale.py $(FLOW_RESULTS)/6_final.spef 0.88 $(HANDOFF_DIR)/spef/bologna_rcmin.spef
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/spef/bologna_rcnom.spef
+	python3 flow/spef_scale.py $(HANDOFF_RESULTS)/6_final.spef 1.12 $(HANDOFF_DIR)/spef/bologna_rcmax.spef
+	python3 flow/spef_scale.py $(HANDOFF_RESULTS)/6_final.spef 0.88 $(HANDOFF_DIR)/spef/bologna_rcmin.spef
 	$(call handoff-model,slow_1p08V_125C,SLOW,rcmax)
 	$(call handoff-model,typ_1p20V_25C,TYP,rcnom)
 	$(call handoff-model,fast_1p32V_m40C,FAST,rcmin)
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
 	  constraints/*.tcl $(HANDOFF_DIR)/sdc
-	openroad -python -exit scripts/pinout.py --database $(FLOW_RESULTS)/6_final.odb \
+	openroad -python -exit scripts/pinout.py --database $(HANDOFF_RESULTS)/6_final.odb \
 	  --output $(HANDOFF_DIR)/bologna_pinout.csv
-	openroad -python -exit scripts/chain_defs.py --database $(FLOW_RESULTS)/6_final.odb \
+	openroad -python -exit scripts/chain_defs.py --database $(HANDOFF_RESULTS)/6_final.odb \
 	  --output $(HANDOFF_DIR)/bologna.chains
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
@@ -221,6 +236,9 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
 # The check reads what make handoff left, and fails where a view is missing
 handoff-check:
 	$(HANDOFF_CHECK)
+
+handoff-1.0-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0
 
 # Each bad view must make the check fail with its own message
 handoff-check-cases:

@@ -1039,3 +1039,88 @@ each of them with its bad inputs.
    * - No signal wire above Metal5 (stands in for the top-layer item of the
        routing check, which counts the pad pins)
      - ``scripts/check_top_layer.py``
+
+
+15 Functional ECO
+=================
+
+15.1 Method
+-----------
+
+Release 1.1 adds ``LANE_STATUS`` and changes ``ID`` (section 5.4 and 5.5
+of the interface specification) as a functional ECO on the frozen release
+1.0. The release's RTL, flow and constraints stay as they are, so ``make
+gds`` still rebuilds the release 1.0 database. The RTL and testbench change
+is a patch in ``eco/``, which ``make eco-source`` applies to a copy of the
+sources under ``build/eco1/src``. The patched copy has its own design
+description, whose paths lead into the copy, and its own sign-off
+configuration ``signoff/bologna-eco1.toml`` with the same locked limits.
+
+The patch is laid out on a copy of release 1.0's final database in the
+steps below. ``make eco-layout`` runs them and redoes them when the release
+database or an input of the patch changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Work
+   * - Synthesis
+     - The patched RTL is synthesised by the frozen synthesis script
+       (``make eco-synth``), and its netlist is the reference of the
+       equivalence check.
+   * - Plan
+     - ``eco/eco_plan.py`` reads the patched netlist and the release
+       database. It copies the fan-in cones of the changed registers, up to
+       registers, pads, memories and named cells, which match by name, and
+       sweeps the gates of the old cones that nothing else reads. It places
+       each new cell at the mean of the pins it connects, makes the new
+       registers scan flip-flops, stitches them into the chains and hangs
+       their clock pins on leaf buffers of their groups. The result is a
+       list of edits and the patch's chain file.
+   * - Patch
+     - ``eco/eco_patch.tcl`` applies the edits inside an incremental global
+       route, legalises the new cells with every release cell locked, and
+       routes again only the nets whose pins changed.
+   * - Repair
+     - ``eco/eco_repair.tcl`` mends antenna violations, extracts the routed
+       patch, and repairs slew, capacitance, fanout, setup and hold against
+       that extraction, read as SPEF at each corner. Release cells stay
+       locked, and the changed nets are routed again.
+   * - Finish
+     - ``eco/eco_finish.tcl`` mends the last antenna violations, extracts
+       again and puts the fillers back. The flow's final report, GDS merge
+       and ``flow/fill.py`` follow as for the release.
+
+Only two groups of registers change. The 16 ``spi_read_data`` registers
+take the read answer, whose cone gains the new address and the new ``ID``,
+and the 12 ``lane_status`` registers are new. Synthesis may keep the other
+name of two merged registers, such as the top bits of a FIFO's binary and
+Gray counts, so the plan accepts registers named apart in pairs and stops
+if one of them feeds a cone.
+
+15.2 Scan and clocks of the new registers
+-----------------------------------------
+
+The 12 new flip-flops go three to each group, so that each group keeps a
+quarter of all scan flip-flops to within one. Each of the 11 chains of 204
+flip-flops takes one, and one chain of 205 takes the twelfth, so the
+lengths become 205 and 206. Within a chain a new flip-flop enters its
+group's run between two flip-flops of the same group, where the added scan
+wire is shortest, and the choice of chain and group for each flip-flop
+minimises the added scan wire plus the distance to a leaf buffer of the
+group that has fewer than eight loads. The reset and scan enable come from
+the nearest branch of their buffer trees with room for one more load.
+
+15.3 Tool limits met
+--------------------
+
+The resizer's estimate from global routes stops on a net that hold repair
+has split on the release database (RSZ-0074), so changed nets are estimated
+from placement while the release's nets keep their extracted parasitics.
+Cells and nets are destroyed before the incremental global route starts,
+since the router crashed at its end on a net destroyed during it. The
+router's antenna repair crashed on the patched database in both sessions
+where it was tried, so each violating pin gets an antenna diode from the
+script, and its net is routed again.

@@ -60,6 +60,7 @@ parser.add_argument("--netlist", default=os.path.join(RESULTS, "6_final.v"))
 parser.add_argument("--work", default=os.path.join(ROOT, "build/reset-sim"))
 parser.add_argument("--case", help="test case that spoils a copy of the netlist")
 parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
+parser.add_argument("--chip-id", default="B010", help="ID register of the release, in hexadecimal")
 arguments = parser.parse_args()
 
 start = time.time()
@@ -102,6 +103,7 @@ try:
     # model (tb/sram_model.sv) chains string methods, which Icarus refuses.
     image = os.path.join(arguments.work, "reset.vvp")
     run("compile", ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", image,
+                    f"-P{TOP}.CHIP_ID=16'h{arguments.chip_id}",
                     copy, DELAYED_CELLS, BENCH] + MODELS,
         os.path.join(arguments.work, "compile.log"), arguments.timeout, width=12)
 

@@ -7,6 +7,9 @@
 
 module reset_tb;
 
+  // ID of the release under test
+  parameter [15:0] CHIP_ID = 16'hB010;
+
   localparam real CORE_PERIOD  = 8.474;
   localparam real BOARD_PERIOD = 40.0;
   localparam real BOARD_OFFSET = 3.1;
@@ -342,7 +345,7 @@ module reset_tb;
 
     // Reset values, starting with the first transfer after reset
     phase = "register reads";
-    check_register(7'h00, 16'hB010, "ID");
+    check_register(7'h00, CHIP_ID, "ID");
     check_register(7'h01, 16'h000F, "CTRL");
     check_register(7'h02, 16'h0280, "TIMEOUT");
     check_register(7'h03, 16'h0000, "BIST_CTRL");
