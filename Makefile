@@ -133,26 +133,40 @@ top-layer-cases:
 
 .PHONY: signoff-run signoff-shift-power signoff-capture-power signoff-bist-power
 
-# Every step runs, and the target fails if any of them failed. Release 1.0
-# is rebuilt and signed off first, then the patch of release 1.1 is laid
-# out and signed off. The patch's steps are skipped when its layout fails.
-SIGNOFF_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
+# Every step runs, and the target fails if any of them failed. Once release
+# 1.0 is rebuilt, its checks and sign-off run beside the layout and the
+# checks of release 1.1, each line of steps with a log of its own. The
+# patch's steps are skipped when its layout fails.
+RELEASE_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
-                signoff-capture-power signoff-bist-power \
-                handoff-1.0 handoff-1.0-check handoff-check-cases \
-                eco-layout $(ECO_STEPS) handoff handoff-check
+                signoff-capture-power signoff-bist-power handoff-1.0 handoff-1.0-check
+PATCH_STEPS   = eco-layout $(ECO_STEPS) handoff handoff-check handoff-check-cases
 
-signoff: gds
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+# $(1) name of the line, $(2) its steps
+define signoff-line
+	failed=""; \
+	for step in $(2); do \
 	  case "$$failed $$step" in *eco-layout*eco-*|*eco-layout*handoff*) \
 	    echo "== $$step skipped, the patch has no layout"; failed="$$failed $$step"; continue;; esac; \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	done > build/signoff-$(1).log 2>&1; \
+	echo "$$failed" > build/signoff-$(1).failed
+endef
+
+signoff: gds
+	@rm -f build/signoff-release-1.0.failed build/signoff-release-1.1.failed
+	@echo "make signoff: steps of release 1.0 in build/signoff-release-1.0.log, of release 1.1 in build/signoff-release-1.1.log"
+	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS)); } & \
+	{ $(call signoff-line,release-1.1,$(PATCH_STEPS)); } & \
+	wait
+	@failed="$$(cat build/signoff-release-1.0.failed build/signoff-release-1.1.failed 2>/dev/null | tr '\n' ' ')"; \
+	if [ ! -f build/signoff-release-1.0.failed ] || [ ! -f build/signoff-release-1.1.failed ]; then \
+	  echo "make signoff: a line of steps did not finish"; exit 1; \
+	fi; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 signoff-run: gds

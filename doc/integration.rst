@@ -24,7 +24,8 @@ and section 11 gives what is open.
 ------------------
 
 ``make handoff`` builds the views listed below from the final database of
-the flow. None of them is committed.
+release 1.1 (section 12), and ``make handoff-1.0`` builds those of release
+1.0 into ``build/handoff-1.0``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +772,72 @@ What is open or close to its limit is listed below.
      - Not analysed (section 10)
      - none
      - open
+
+
+12 Release 1.1
+==============
+
+12.1 Changes
+------------
+
+Release 1.1 adds the register ``LANE_STATUS`` at address 0x06 and reads
+``ID`` as 0xB011, as sections 5.4 and 5.5 of the interface specification
+give. It is made as a functional ECO on the layout of release 1.0: pins,
+pin order, outline, the grid and every cell of release 1.0 keep their
+places, so the LEF abstract, the pinout and the board budgets of section 5
+are unchanged. The changes seen by the chip team are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change in release 1.1
+   * - Netlists, GDS, SPEF
+     - The read answer's logic and 12 new flip-flops, with the buffers,
+       hold buffers and antenna diodes of their repair (figures in
+       section 12.3)
+   * - Liberty
+     - Rebuilt from the patched database, with the same arcs and pins
+   * - Chain definitions
+     - 12 more scan flip-flops, chain lengths 205 and 206 (section 12.2)
+   * - SDC, pinout, LEF
+     - Unchanged
+   * - Software
+     - ``LANE_STATUS`` at 0x06 and ``ID`` 0xB011, which tells the two
+       releases apart
+
+12.2 Chains
+-----------
+
+The new flip-flops ``u_core.u_control_regs.lane_status[0]`` to ``[11]``
+are scan flip-flops, three in each group, so each group keeps a quarter of
+the 3,281 scan flip-flops to within one. Every chain of 204 flip-flops took
+one, and chain 0 took the twelfth. The chains of release 1.1 are listed
+below, from the patch's chain file ``eco/bologna-eco1.chains``.
+
+=====  ======  ==================================  ====================================
+Chain  Length  Flip-flops in groups 3, 2, 1, 0     New flip-flop, group
+=====  ======  ==================================  ====================================
+0      206     51, 52, 51, 52                      ``lane_status[7]``, 2
+1      205     51, 51, 51, 52                      none
+2      205     51, 51, 52, 51                      none
+3      205     51, 52, 51, 51                      none
+4      205     52, 51, 51, 51                      none
+5      205     51, 51, 52, 51                      ``lane_status[5]``, 1
+6      205     51, 51, 51, 52                      ``lane_status[2]``, 0
+7      205     51, 52, 51, 51                      ``lane_status[10]``, 2
+8      205     51, 51, 52, 51                      ``lane_status[9]``, 1
+9      205     51, 51, 51, 52                      ``lane_status[4]``, 0
+10     205     51, 51, 52, 51                      ``lane_status[0]``, 1
+11     205     52, 51, 51, 51                      ``lane_status[3]``, 3
+12     205     52, 51, 51, 51                      ``lane_status[1]``, 3
+13     205     51, 51, 51, 52                      ``lane_status[11]``, 0
+14     205     52, 51, 51, 51                      ``lane_status[8]``, 3
+15     205     51, 52, 51, 51                      ``lane_status[6]``, 2
+=====  ======  ==================================  ====================================
+
+The longest chain loads in 206 shift cycles (8.24 us). Scan-in and scan-out
+pins, the group order and the one falling-edge flip-flop are as in section
+8.3.
+

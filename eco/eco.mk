@@ -17,13 +17,20 @@ ECO_PATCHES := eco/release-1.1-rtl.patch $(wildcard eco/release-1.1-bench.patch)
 # -----------------------------------------------------------------------------
 
 # The frozen sources are copied and patched under build, and the copy gets a
-# design description of its own whose paths lead into it.
+# design description of its own whose paths lead into it. The copy is made
+# aside and only files whose content differs are replaced, so that a
+# sign-off run that reads the copy can go on meanwhile.
 eco-source:
-	rm -rf $(ECO_SRC)
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb design.json $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/relocate_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+	rsync -a --checksum --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	python3 eco/relocate_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json.new
+	cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json && rm $(ECO_DIR)/design.json.new \
+	  || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
 
 eco-bench: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(OUT)/$(ECO_NAME)-bench
@@ -229,6 +236,7 @@ eco-signoff-bist-power: eco-layout
 ECO_STEPS = eco-plan-compare eco-chain-check eco-chain-check-cases eco-shift-sim eco-shift-sim-cases \
             eco-bist-sim eco-bist-sim-cases eco-reset-sim eco-reset-sim-cases \
             eco-hold-share eco-hold-share-cases eco-clock-check eco-clock-check-cases eco-top-layer \
+            eco-chains-release eco-chains-release-cases \
             eco-signoff-run eco-signoff-shift-power eco-signoff-capture-power eco-signoff-bist-power
 
 ECO_CHAINS_RELEASE = python3 eco/compare_chains.py --release flow/chains/bologna.chains \
@@ -237,3 +245,18 @@ ECO_CHAINS_RELEASE = python3 eco/compare_chains.py --release flow/chains/bologna
 .PHONY: eco-chains-release-cases
 eco-chains-release-cases:
 	$(call eco-cases,tests/cases/eco_chains/*.py,$(ECO_CHAINS_RELEASE) --case $$case,$(ECO_WORK)/cases/chains_release.log,FAIL)
+
+# -----------------------------------------------------------------------------
+# Pictures of the patch
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-images
+
+# The whole layout, and the cells that the patch added (red) and removed
+# (blue) around the control registers
+eco-images: eco-layout
+	mkdir -p $(ECO_WORK)/images
+	klayout -zz -r $(FLOW_SOURCE_DIR)/layout_image.py -rd gds=$(ECO_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(ECO_WORK)/images/layout.png
+	openroad -python -exit eco/eco_cells.py --release $(FLOW_RESULTS)/6_final.odb \
+	  --patch $(ECO_RESULTS)/6_final.odb --window 1000,1300,1450,2320 --output $(ECO_WORK)/images/cells.png

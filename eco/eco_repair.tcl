@@ -65,12 +65,14 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-# Margins stay at zero for setup, slew and capacitance, so that the
-# release's own paths, which met sign-off with these parasitics, are left
-# alone. Hold keeps 0.05 ns for the nets that are estimated. The flow's
-# fanout count takes in antenna diodes, which sign-off leaves out, so the
-# release's unchanged nets are held while repair_design runs. Buffered
-# anyway, one of them cost a merge engine path 0.08 ns of setup.
+# The flow's fanout count takes in antenna diodes, which sign-off leaves
+# out, so the release's unchanged nets are held while repair_design runs.
+# Buffered anyway, one of them cost a merge engine path 0.08 ns of setup.
+# The changed nets keep 5 % of slew and capacitance in hand, since a
+# counter output repaired to its limit here read 0.6 % over it in
+# sign-off's extraction. Setup has no margin, so that the release's own
+# paths, which met sign-off with these parasitics, are left alone, and hold
+# keeps 0.05 ns for the nets that are estimated.
 set changed [dict create]
 foreach name $::rerouted {
   dict set changed $name 1
@@ -82,7 +84,7 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 foreach net $held {
   $net setDoNotTouch 0
 }

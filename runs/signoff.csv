@@ -23,3 +23,27 @@ bologna,setup_slack_ns,0.08875
 bologna,synth_cells,19282
 bologna,timed_endpoints,28972
 bologna,wire_length_um,2.03857e+06
+bologna-eco1,bench_bist_end_ns,43871.3
+bologna-eco1,bench_bist_start_ns,399.6
+bologna-eco1,bench_capture_end_ns,13453.1
+bologna-eco1,bench_capture_start_ns,1203.1
+bologna-eco1,bench_cycles,4636
+bologna-eco1,bench_drain_cycles_per_word,2
+bologna-eco1,bench_lost_packets,0
+bologna-eco1,bench_shift_end_ns,8513.6
+bologna-eco1,bench_shift_start_ns,513.1
+bologna-eco1,bench_traffic_end_ns,199003
+bologna-eco1,bench_traffic_start_ns,12763.1
+bologna-eco1,cell_area_um2,453355
+bologna-eco1,core_area_um2,2.3828e+06
+bologna-eco1,die_area_um2,5.1907e+06
+bologna-eco1,excepted_endpoints,2972
+bologna-eco1,exceptions,46
+bologna-eco1,hold_slack_ns,0.056493
+bologna-eco1,max_delays_ns,8.474
+bologna-eco1,period_ns,8.474
+bologna-eco1,power_mw,42.2987
+bologna-eco1,setup_slack_ns,0.08869
+bologna-eco1,synth_cells,19460
+bologna-eco1,timed_endpoints,29092
+bologna-eco1,wire_length_um,2.07485e+06

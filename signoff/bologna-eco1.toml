@@ -32,3 +32,22 @@ gds   = "$layout/6_final.gds"
 start  = "build/flow/results/ihp-sg13g2/bologna/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the gates of the read answer's old cone, removed once the read data registers take their new cone; the list is written by eco/eco_plan.py"
+
+# ----------------------------------------------------------------------------
+# Goals of the patch
+# ----------------------------------------------------------------------------
+
+# Cells added: the 583 gates of the copied cones, the 12 new flip-flops, and
+# the 31 buffers of their repair (run 20). Nets rerouted: as counted in run
+# 20, the nets whose pins changed and the neighbours that the router moved.
+[[goal]]
+figure = "cells_added"
+max    = 626.0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1658.0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0.0
