@@ -841,3 +841,34 @@ The longest chain loads in 206 shift cycles (8.24 us). Scan-in and scan-out
 pins, the group order and the one falling-edge flip-flop are as in section
 8.3.
 
+
+12.3 Sign-off state
+-------------------
+
+The whole ``signoff run`` of release 1.1 (run 20, with ``--record``) ended
+in SIGNOFF OPEN with every check passed but the top-layer item of the
+routing check, the same fault of the check as in release 1.0 (section
+11.2). The figures that moved are listed below, at the slow corner with
+on-chip variation unless named.
+
+=====================================  ==================  ==============  ==============
+Figure                                 Limit               Release 1.0     Release 1.1
+=====================================  ==================  ==============  ==============
+Setup WNS, func and bist               >= 0                0.089 ns        0.089 ns
+Setup WNS, shift                       >= 0                0.894 ns        0.842 ns
+Setup WNS, capture                     >= 0                0.782 ns        0.665 ns
+Hold WNS, every mode and corner        >= 0                0.074 ns        0.057 ns
+Power and drop, func, VDD and VSS      1.6 %               42.18 mW,       42.30 mW,
+                                                           0.41, 0.38 %    0.41, 0.38 %
+Power and drop, shift, VDD and VSS     1.6 %               18.39 mW,       18.49 mW,
+                                                           0.14, 0.14 %    0.14, 0.14 %
+Standard cell area                     none                450,490 um2     453,355 um2
+Scan flip-flops                        all but two         3,269           3,281
+=====================================  ==================  ==============  ==============
+
+The worst hold path is still ``lane3_frame`` into its capture register in
+capture mode, now behind one hold buffer. The worst path of every mode and
+corner is listed in ``runs/20-worst-paths.txt``. The patch added 626 cells
+(583 gates of the new read answer and flags, 12 flip-flops and 31 repair
+buffers) and removed the 340 gates of the old read answer. No cell of
+release 1.0 moved.

@@ -1123,4 +1123,10 @@ Cells and nets are destroyed before the incremental global route starts,
 since the router crashed at its end on a net destroyed during it. The
 router's antenna repair crashed on the patched database in both sessions
 where it was tried, so each violating pin gets an antenna diode from the
-script, and its net is routed again.
+script, and its net is routed again. The release's fillers come back under
+their own names where no new cell needs the room, and the script fills the
+rest, since the flow's filler placement ignored fillers that were already
+in place. While ``repair_design`` runs, the release's unchanged nets are
+held, because the flow counts antenna diodes into a net's fanout and would
+buffer nets that sign-off finds within the limit. The record of the first
+such ECO is ``runs/20-eco1.rst``.

@@ -8,11 +8,51 @@ frame per chirp to the radar processor over a 16-bit host port. The core runs
 at 118 MHz, with six two-port 512x32 SRAMs, a 67-pad ring, SPI registers,
 memory BIST and staggered-clock scan.
 
-<img src="runs/images/layout.png" width="420" alt="final layout">
+<img src="runs/images/layout-release-1.1.png" width="420" alt="final layout">
 
-The picture shows the final GDS of run 18 with seal ring and metal fill:
-lane buffer pairs in the west column, the output buffer pair facing the host
-pads on the east side.
+The picture shows the final GDS of release 1.1 (run 20) with seal ring and
+metal fill: lane buffer pairs in the west column, the output buffer pair
+facing the host pads on the east side.
+
+## Release 1.1
+
+Release 1.1 is commit d7a4916. It adds the register `LANE_STATUS` (0x06)
+and reads `ID` as 0xB011, as a functional ECO on the layout of release
+1.0: the RTL and bench change is a patch in `eco/`, and `make eco-layout`
+copies the changed registers' cones into release 1.0's final database,
+stitches the 12 new scan flip-flops into the chains, routes the changed
+nets and repairs them (method in `doc/plan.rst`, section 15; record in
+`runs/20-eco1.rst`). It is **not signed off**: the whole `signoff run` of
+`signoff/bologna-eco1.toml` on the patch's layout (run 20, with
+`--record`) ends in SIGNOFF OPEN, with every check passed but the same
+top-layer item of the routing check that stays open in release 1.0, a
+fault of the command. The frozen check finds ports, pins, pin order,
+outline and the placement of every release cell unchanged apart from the
+340 listed gates of the replaced cone, and the patch's goals hold: 626
+cells added (583 of the copied cones, 12 flip-flops, 31 repair buffers), 0
+moved, 1,658 nets rerouted. What release 1.1 changes for the chip team is
+in `doc/integration.rst`, section 12, and `make handoff` builds its views.
+
+The table gives each target against release 1.1's figure (run 20) and
+release 1.0's (run 18), at the slow corner with 5 % OCV unless named.
+
+| Target | Limit | Release 1.1, run 20 | Release 1.0, run 18 | State |
+|---|---|---|---|---|
+| Hold, every mode, slow and fast | >= 0 | 0.057 ns (capture, fast, `lane3_frame`) | 0.074 ns, same path | closed |
+| Static IR, func traffic, per rail | 1.6 % | VDD 0.41 %, VSS 0.38 % (42.30 mW) | VDD 0.41 %, VSS 0.38 % (42.18 mW) | closed |
+| Static IR, shift with random fill, per rail | 1.6 % | VDD 0.14 %, VSS 0.14 % (18.49 mW) | VDD 0.14 %, VSS 0.14 % (18.39 mW) | closed |
+| Setup, func and bist | WNS >= 0 | 0.089 ns (`spi_miso` output) | 0.089 ns, same path | closed |
+| Setup, shift and capture | WNS >= 0 | 0.842 and 0.665 ns | 0.894 and 0.782 ns | closed |
+| Board clock insertion, skew per domain (func) | < 3.5 ns, < 0.6 ns | 2.66 ns; core 0.467, board 0.438, SPI 0.007 ns | 2.66 ns; 0.47, 0.44, 0.01 ns | closed |
+| Skew per group clock, shift | < 0.6 ns | 0.370 ns worst | 0.35 ns | closed |
+| Clock-pin slew, typical | 150 ps | 91.6 ps | 91.6 ps | closed |
+| Hold buffers | < 8 % of cell area | 2.23 % | 2.24 % | closed |
+| DRC, LVS, antenna, electrical, equivalence | clean | pass | pass | closed |
+| Cells | ceiling 35,000 | 17,439 logic cells | 17,261 | closed |
+| Mutants, coverage | 26 of 30, 14 of 20; 90 % | 26 of 30, 20 of 20; 99.8 and 99.4 % | same | closed |
+| Scan chains | 16, equal, a quarter per group | 205 and 206, groups 821, 820, 820, 820 | 204 and 205 | closed |
+| Scan shift, BIST, four-state reset simulations, final netlist | pass | 7,965 bits, two marches, none unknown | 7,921 bits, two marches, none unknown | closed |
+| Frozen release 1.0 (ports, pins, outline, placement) | unchanged but listed cells | 340 listed gates removed, 0 moved | not applicable | closed |
 
 ## Release 1.0
 
@@ -30,22 +70,35 @@ the views.
 
 ## Status
 
-Everything the requirements ask for is closed but the one item below, and
-hold and static IR, the headline targets, are closed in shift and func mode.
+Everything the requirements ask for is closed in both releases but the one
+item below, and hold and static IR, the headline targets, are closed in
+shift and func mode.
 
-- `bologna:routing:top_layer`, a `tool:` row: the check counts the pins of
-  the kit's I/O cells and bond pads, which reach TopMetal2 on every signal
-  pad (49 nets flagged, each at its bond pad), so no chip with a pad ring
-  passes it. It was tried again with signoff 1.6d and still counts them.
-  The own check `make top-layer` stands in and finds no signal wire above
-  Metal5.
+- `bologna:routing:top_layer` and `bologna-eco1:routing:top_layer`, `tool:`
+  rows: the check counts the pins of the kit's I/O cells and bond pads,
+  which reach TopMetal2 on every signal pad (49 nets flagged, each at its
+  bond pad), so no chip with a pad ring passes it. It was tried again with
+  signoff 1.6d on both layouts (runs 18 and 20) and still counts them. The
+  own checks `make top-layer` and `make eco-top-layer` stand in and find no
+  signal wire above Metal5.
 
-**RTL freeze** stands. The RTL is unchanged since commit 3643e96. The
-frozen floorplan has a die of 1,947 x 2,666 um (5,190,702 um2, the locked
-goal) and a core of 1,226.4 x 1,942.92 um.
+**RTL freeze** stands. The RTL is unchanged since commit 3643e96, and the
+flow and constraints of release 1.0 are unchanged, so `make gds` rebuilds
+release 1.0's database. Release 1.1's change of RTL and bench is the patch
+in `eco/`, applied to a copy under `build/eco1`. The frozen floorplan has a
+die of 1,947 x 2,666 um (5,190,702 um2, the locked goal) and a core of
+1,226.4 x 1,942.92 um.
 
-The table below gives each target of the requirements against its measured
-result, with the run and commit that each figure comes from. Run 18 is the
+Release 1.1 keeps release 1.0's margins of setup (0.089 ns) and loses 17
+ps of hold on the worst path (0.074 to 0.057 ns), where the repair put one
+hold buffer. Its testbench cannot show that a flag set before bist mode
+survives it, since the mode pins change only while `rst_n` is low, which
+clears the flags; it shows that no flag is set in bist mode. The clear of
+a flag in its event's core cycle is swept for one flag only.
+
+The table below gives each target of the requirements against release
+1.0's measured result, with the run and commit that each figure comes
+from. Run 18 is the
 flow, the whole sign-off (with `--record`), its power variants and the own
 checks on the layout of commit e4dc28b. Sign-off figures are at the slow
 corner with 5 % OCV unless named.
@@ -105,18 +158,28 @@ lock,design,bench,mutants`), coverage (`--only lock,design,coverage`), the
 flow through detailed placement with scan stitching, the floorplan check and
 the chain check with their bad inputs, a comparison of the committed chain
 file with the placed design's, the scan shift simulation on the placed
-netlist, and `signoff run --early` on the placed database. From a clean
-checkout with an empty HOME it took 9.0 minutes on 8 threads (commit
-a113edb).
+netlist, and `signoff run --early` on the placed database. For release
+1.1 it also runs the patched bench and its mutants under
+`signoff/bologna-eco1.toml` (`--only lock,design,bench,mutants`), and
+compares the committed chain file of the patch with release 1.0's: less the
+12 new flip-flops, every chain must keep its order, and the lengths and
+groups must keep their rules. From a clean checkout with an empty HOME it
+took 9.0 minutes on 8 threads (commit a113edb) before release 1.1's
+targets were added.
 
-`make signoff` builds the chip from a clean checkout to the filled GDS
+`make signoff` builds release 1.0 from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
 detailed routing, post-route repair in up to two rounds, final report, seal
-ring and fill), then runs every own check with its bad inputs, the whole
+ring and fill). It then runs two lines of steps side by side, with logs in
+`build/signoff-release-1.0.log` and `build/signoff-release-1.1.log`. The
+first runs every own check of release 1.0 with its bad inputs, the whole
 `signoff run`, the power variants of shift, capture and bist, and `make
-handoff` with the check of its views. It fails when any step fails, and
-lists them. From a clean checkout it took 84 min 14 s on 8 threads (run
-19, commit 5a13d68).
+handoff-1.0` with the check of its views. The second lays out the patch of
+release 1.1 (`make eco-layout`), compares its plan with the committed chain
+file and frozen list, and runs the same own checks, sign-off and power
+variants on it, and `make handoff` with the check of its views. It fails
+when any step fails, and lists them. For release 1.0 alone, from a clean
+checkout it took 84 min 14 s on 8 threads (run 19, commit 5a13d68).
 
 Other targets:
 
@@ -126,7 +189,14 @@ Other targets:
 | `make place`, `make gds` | the flow to detailed placement or to the filled GDS (ORFS, 8 threads) |
 | `make signoff-run`, `make signoff-shift-power` | the whole sign-off, and power and IR in shift |
 | `make signoff-capture-power`, `make signoff-bist-power` | power and IR of capture traffic and of the BIST march |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff`, and the check of their files and ports |
+| `make handoff`, `make handoff-check` | release 1.1's hand-off views in `build/handoff`, and the check of their files and ports |
+| `make handoff-1.0`, `make handoff-1.0-check` | release 1.0's hand-off views in `build/handoff-1.0`, and their check |
+| `make eco-source`, `make eco-bench`, `make eco-mutants` | the patched copy of the sources, and its bench under `signoff/bologna-eco1.toml` |
+| `make eco-synth`, `make eco-plan`, `make eco-layout` | the patched RTL's synthesis, the plan of edits and chains, and the patch's layout to the filled GDS |
+| `make eco-signoff-run`, `make eco-signoff-shift-power` | the whole sign-off of the patch, and its power variants (also capture and bist) |
+| `make eco-CHECK`, `make eco-CHECK-cases` | every own check of release 1.0 on the patch's layout, with its bad inputs |
+| `make eco-plan-refresh`, `make eco-plan-compare` | the committed chain file and frozen list of the patch refreshed from, or compared with, the plan |
+| `make eco-images` | the patch's layout picture, and its added and removed cells |
 | `make chains-refresh`, `make chains-compare` | the committed chain file refreshed from, or compared with, the placed design |
 | `make floorplan-check`, `make chain-check` | floorplan, pad, scan and chain rules of the placed chip |
 | `make shift-sim`, `make bist-sim`, `make reset-sim` | scan shift, memory BIST and four-state reset simulation of the final netlist |
@@ -154,7 +224,8 @@ Python 3, and rumur (from Debian's packages) for the models.
 | `constraints/` | one SDC per mode (func, shift, capture, bist) and the flow's SDC |
 | `flow/` | ORFS configuration, the project's hook scripts and stages |
 | `scripts/` | the project's own checks, the hand-off and report scripts |
-| `signoff/` | sign-off configuration, locked limits, crossing list, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, crossing list, open items |
+| `eco/` | release 1.1: RTL and bench patches, the plan, layout sessions and checks of the ECO |
 | `doc/` | specification, interface, slot protocol, design review, integration notes |
 | `runs/` | run table, run records, worst paths, pictures |
 | `tests/` | benches of the own checks; `tests/cases/` holds their bad inputs |
