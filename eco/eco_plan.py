@@ -8,7 +8,6 @@
 
 import argparse
 import collections
-import math
 import os
 import re
 import sys
@@ -470,10 +469,7 @@ for sweep in range(60):
 # -----------------------------------------------------------------------------
 
 ports, chains = read_chains(args.chains)
-members_by_name = {}
-for chain, rows in chains.items():
-    for index, row in enumerate(rows):
-        members_by_name[row["name"]] = (chain, index)
+
 
 # A leaf of a group's core branch reaches its group gate through buffers
 # alone. The board and SPI branches of a group pass a clock multiplexer,
@@ -492,14 +488,12 @@ def core_branch(net):
         net = inst.findITerm("A").getNet()
 
 
-group_of = {}
 leaves_by_group = collections.defaultdict(dict)
 for chain, rows in chains.items():
     for row in rows:
         inst = block.findInst(escaped(row["name"]))
         if inst is None:
             raise PlanError(f"chain member {row['name']} not in the database")
-        group_of[row["name"]] = row["group"]
         net = inst.findITerm("CLK").getNet()
         if row["edge"] == "rising" and net.getId() not in leaves_by_group[row["group"]]:
             out = driver(net)
