@@ -100,6 +100,10 @@ Power and drop, func                    42.18 mW,       42.30 mW,
                                         0.41 / 0.38 %   0.41 / 0.38 %
 Power and drop, shift                   18.39 mW,       18.49 mW,
                                         0.14 / 0.14 %   0.14 / 0.14 %
+Power and drop, capture                 7.35 mW,        7.38 mW,
+                                        0.09 / 0.07 %   0.09 / 0.07 %
+Power and drop, bist                    47.61 mW,       47.73 mW,
+                                        0.49 / 0.43 %   0.50 / 0.44 %
 Standard cell area                      450,490 um2     453,355 um2
 Skew, core, board, SPI                  0.47, 0.44,     0.467, 0.438,
                                         0.01 ns         0.007 ns
@@ -116,7 +120,7 @@ is still the ``spi_miso`` output. The worst hold path is still
 buffer.
 
 Own checks on the patch's layout, each with its bad inputs
-(``tests/cases``, 38 cases, each failed with its own message)::
+(``tests/cases``, 35 cases, each failed with its own message)::
 
     CHAIN CHECK PASS (19 checks)
     SHIFT SIMULATION PASS        (7,965 bits in three windows, chains of 205 to 206)

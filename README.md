@@ -33,6 +33,16 @@ cells added (583 of the copied cones, 12 flip-flops, 31 repair buffers), 0
 moved, 1,658 nets rerouted. What release 1.1 changes for the chip team is
 in `doc/integration.rst`, section 12, and `make handoff` builds its views.
 
+`make signoff` from a clean checkout of d7a4916 (run 21, 8 threads, with
+the locked limits beside it) passed every step in 135 min 30 s. It rebuilt
+release 1.0 with netlist, DEF and parasitics equal to runs 18 and 19, and
+signed it off again (SIGNOFF OPEN, 29 passed, record 26 of 26), and it
+rebuilt the patch with netlist, DEF and parasitics equal to run 20 and
+signed it off (SIGNOFF OPEN, 30 passed with lock, frozen and record, only
+the top-layer tool row open). The own checks of both layouts passed and
+each of their bad inputs failed, and the hand-off views of both releases
+passed their check (`runs/21-release.rst`).
+
 The table gives each target against release 1.1's figure (run 20) and
 release 1.0's (run 18), at the slow corner with 5 % OCV unless named.
 
@@ -52,6 +62,7 @@ release 1.0's (run 18), at the slow corner with 5 % OCV unless named.
 | Mutants, coverage | 26 of 30, 14 of 20; 90 % | 26 of 30, 20 of 20; 99.8 and 99.4 % | same | closed |
 | Scan chains | 16, equal, a quarter per group | 205 and 206, groups 821, 820, 820, 820 | 204 and 205 | closed |
 | Scan shift, BIST, four-state reset simulations, final netlist | pass | 7,965 bits, two marches, none unknown | 7,921 bits, two marches, none unknown | closed |
+| Power and IR, capture and bist (beyond the two workloads) | 1.6 % | capture 7.38 mW, 0.09 %; bist 47.73 mW, 0.50 % | 7.35 mW, 0.09 %; 47.61 mW, 0.49 % | reported |
 | Frozen release 1.0 (ports, pins, outline, placement) | unchanged but listed cells | 340 listed gates removed, 0 moved | not applicable | closed |
 
 ## Release 1.0
@@ -163,9 +174,9 @@ netlist, and `signoff run --early` on the placed database. For release
 `signoff/bologna-eco1.toml` (`--only lock,design,bench,mutants`), and
 compares the committed chain file of the patch with release 1.0's: less the
 12 new flip-flops, every chain must keep its order, and the lengths and
-groups must keep their rules. From a clean checkout with an empty HOME it
-took 9.0 minutes on 8 threads (commit a113edb) before release 1.1's
-targets were added.
+groups must keep their rules. From a clean checkout of commit d7a4916
+with an empty HOME it passed in 18 min 42 s on 8 threads, while a `make
+signoff` ran beside it on the same machine.
 
 `make signoff` builds release 1.0 from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
@@ -178,8 +189,9 @@ handoff-1.0` with the check of its views. The second lays out the patch of
 release 1.1 (`make eco-layout`), compares its plan with the committed chain
 file and frozen list, and runs the same own checks, sign-off and power
 variants on it, and `make handoff` with the check of its views. It fails
-when any step fails, and lists them. For release 1.0 alone, from a clean
-checkout it took 84 min 14 s on 8 threads (run 19, commit 5a13d68).
+when any step fails, and lists them. From a clean checkout it took 135 min
+30 s on 8 threads for both releases (run 21, commit d7a4916), and 84 min 14
+s for release 1.0 alone (run 19, commit 5a13d68).
 
 Other targets:
 
