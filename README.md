@@ -174,9 +174,9 @@ netlist, and `signoff run --early` on the placed database. For release
 `signoff/bologna-eco1.toml` (`--only lock,design,bench,mutants`), and
 compares the committed chain file of the patch with release 1.0's: less the
 12 new flip-flops, every chain must keep its order, and the lengths and
-groups must keep their rules. From a clean checkout of commit d7a4916
-with an empty HOME it passed in 18 min 42 s on 8 threads, while a `make
-signoff` ran beside it on the same machine.
+groups must keep their rules. From a clean checkout with an empty HOME it
+passed in 15 min 6 s on 8 threads (commit ac5d48d), and in 18 min 42 s on
+commit d7a4916 with a `make signoff` running beside it.
 
 `make signoff` builds release 1.0 from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
