@@ -25,7 +25,9 @@ The faults are listed below with their fix and the test or run that covers
 them. Bench runs are named as the testbench names them (test=workload,
 resets, errors, slots, registers, bist, shift, random and protocol), and the
 Murphi models as ``make model`` runs them. What no test or run covers yet is
-marked as not yet covered.
+marked as not yet covered. Figures of release 1.0 are those of run 18, whose
+layout runs 19 and 21 rebuilt unchanged and signed off again. Figures of
+release 1.1 are those of its ECO in run 20, which run 21 rebuilt unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +53,13 @@ marked as not yet covered.
        the first transfer after ``rst_n``, reads at the shortest ``spi_cs_n``
        high time, transfers cut by ``spi_cs_n``). Recovery and removal are timed in
        every mode by the sign-off slack check, which found no miss in runs
-       11 to 18. ``make timing-report`` (mode func, final stage) reports the
+       11 to 21. ``make timing-report`` (mode func, final stage) reports the
        ``spi_cs_n`` paths by name: recovery 6.51 ns into
        ``u_spi_target.spi_miso`` and removal 0.65 ns into
        ``u_spi_target.receive_shift[0]`` at the slow corner, 0.19 ns at the
-       fast one (run 18, the flow's nominal extraction).
+       fast one (release 1.0, run 18, the flow's nominal extraction). On
+       release 1.1 these paths have not been reported by name, so they have
+       not been measured since run 18.
    * - R2
      - The output buffer macro times ``B_DOUT`` only from ``B_CLK``, which
        carries the board clock, while a BIST read runs on the core clock. In
@@ -73,9 +77,12 @@ marked as not yet covered.
        mask, lanes ignored, a start refused in func). BIST on the final netlist
        (``make bist-sim``, two marches, a stuck bit in a lane buffer and an
        output buffer as bad cases). The crossing check in func and bist
-       (run 11 and later, with ``signoff/crossings.toml``). Bist timing at
-       slow and fast corners in run 11: hold met, setup missed on the same
-       core paths as func.
+       with ``signoff/crossings.toml``, passed in runs 12 to 21 (it failed
+       in run 11, before the list existed). Bist timing at slow and fast
+       corners, met with 0.089 ns of setup at the slow corner (the
+       ``spi_miso`` output, as in func) and 0.110 ns of hold at the fast
+       corner, in run 18 for release 1.0 and with the same figures in run
+       20 for release 1.1.
    * - R3
      - A multicycle exception on forward scan steps between groups matches
        no path in a correct netlist, so the exception check fails exactly
@@ -85,7 +92,8 @@ marked as not yet covered.
        check and the shift simulation.
      - The chain check (``make chain-check``) and its bad cases, among them
        a forward step. The shift simulation on the final netlist (``make
-       shift-sim``, 7,921 bits in three windows, a swapped pair of
+       shift-sim``, 7,921 bits in three windows on release 1.0 in run 18
+       and 7,965 bits on release 1.1 in run 20, a swapped pair of
        flip-flops as a bad case).
    * - R4
      - The group clocks come from an unscanned phase counter with no defined
@@ -98,9 +106,10 @@ marked as not yet covered.
        pins are timed against their group clocks.
      - Bench run test=shift (``host_sof`` rises with the first pad edge
        after ``scan_enable`` rises and every 40 ns after). Shift timing at
-       slow and fast corners in run 11: setup and hold met. The shift
-       simulation checks ``host_sof`` against the phase at every pad
-       edge.
+       slow and fast corners, met with 0.894 ns of setup (slow) and
+       0.107 ns of hold (fast) in run 18 for release 1.0, and with 0.842 ns
+       and 0.108 ns in run 20 for release 1.1. The shift simulation checks
+       ``host_sof`` against the phase at every pad edge.
    * - R5
      - Payload is written before the CRC verdict. A bit error turns a lane's
        sequence number 7 into 6 while slot 6 still waits on another lane,
@@ -140,9 +149,12 @@ marked as not yet covered.
      - moderate
      - Fixed. The delay is sized for the worst mode and placed between pad
        and fanout, and the board tree is built to 2.5 ns.
-     - Hold at slow and fast corners in func, shift, capture and bist (run
-       11: met in every mode, worst 0.043 ns). The hold buffer share script
-       (``make hold-share``: 2.52 % on the layout of run 10).
+     - Hold at slow and fast corners in func, shift, capture and bist, met
+       in every mode. The worst path is the ``lane3_frame`` input in capture
+       at the fast corner, with 0.074 ns in run 18 for release 1.0 and
+       0.057 ns in run 20 for release 1.1. The hold buffer share script
+       (``make hold-share``: 2.24 % in run 18 for release 1.0, 2.23 % in
+       run 20 for release 1.1).
    * - R9
      - Behind one test multiplexer at the board tree root, every board
        flip-flop falls into one group wherever it sits, 1 to 2.5 ns later
@@ -153,10 +165,11 @@ marked as not yet covered.
        each with its own test multiplexer on the group clock of its region,
        balanced in shift.
      - The skew script (``make clock-check``) for each group clock in
-       shift at every corner, and shift hold at slow and fast corners (run
-       11: met). On the layout of run 10 the script read 0.630 and 0.615 ns
-       for the group 0 and group 3 clocks at the slow corner, over the
-       limit, which led to the leaf balancing of run 12.
+       shift at every corner, and shift hold at slow and fast corners. The
+       worst group clock skew at the slow corner is 0.35 ns in run 18 for
+       release 1.0 and 0.370 ns in run 20 for release 1.1. Shift hold is
+       met, with 0.107 ns (run 18) and 0.108 ns (run 20) at the fast
+       corner.
    * - R10
      - The size check allows 1.5 times the locked cell count of 60,000,
        twice the planned 30,000, so 90,000 cells would pass.
@@ -240,8 +253,9 @@ marked as not yet covered.
        and an SPI access right after each reset ends), flush in the Murphi
        models ``slot_message`` and ``slot_pipeline`` (make model). The
        sign-off crossing check passes with each soft-reset hold listed at
-       its synchronizer (runs 12 to 18). It checks the structure of each
-       crossing, and the bench run checks that both sides clear.
+       its synchronizer (runs 12 to 21, on release 1.1 in runs 20 and 21).
+       It checks the structure of each crossing, and the bench run checks
+       that both sides clear.
    * - G1
      - The grid has no Metal5 over the logic, where the specification asks
        for the grid on Metal5 and the two top metals. The Metal1 rail
