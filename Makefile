@@ -10,6 +10,7 @@ OUT     := build/signoff
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/antenna.mk
 
 .PHONY: all ci bench mutants coverage early model tracker-unit signoff clean
 

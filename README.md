@@ -213,6 +213,7 @@ Other targets:
 | `make floorplan-check`, `make chain-check` | floorplan, pad, scan and chain rules of the placed chip |
 | `make shift-sim`, `make bist-sim`, `make reset-sim` | scan shift, memory BIST and four-state reset simulation of the final netlist |
 | `make hold-share`, `make clock-check`, `make top-layer` | hold cell share, clock insertion and skew, signal wiring layers of the final layout |
+| `make antenna-strict`, `make antenna-strict-cases` | the kit's antenna deck, crediting a diode only from the metal that joins it, on release 1.1's GDS (over 20 minutes), and its bad inputs |
 | `make TARGET-cases` | the bad inputs of a check, each of which must fail with its own message |
 | `make layout-image`, `make timing-report` | the layout picture, and timing of a stage in one mode |
 | `make model`, `make tracker-unit` | the Murphi models of the slot protocol (installs rumur), the slot tracker's unit bench |
