@@ -90,8 +90,11 @@ ECO_LAYOUT_INPUTS = $(ECO_PLAN)/removals.tcl $(ECO_PLAN)/edits.tcl eco/eco_commo
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCE_DIR)/config.mk \
            WORK_HOME=$(ECO_FLOW) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_RTL)" FLOW_SDC=$(FLOW_SDC)
 
-eco-layout: eco-plan
+# The patch's hash chains release 1.0's GDS stamp, so that stage comes
+# first: without it the hash would change once the GDS is built
+eco-layout: eco-plan gds
 	@mkdir -p $(ECO_FLOW)/stamps
+	@[ -f $(FLOW_STAMPS)/gds.sha256 ] || { echo "eco-layout: no stamp of release 1.0's GDS"; exit 1; }
 	@hash=$$( { cat $(FLOW_STAMPS)/gds.sha256; \
 	            for file in $(ECO_LAYOUT_INPUTS); do echo "$$file"; sha256sum < "$$file"; done; } \
 	          | sha256sum | cut -d' ' -f1 ) || exit 1; \
