@@ -10,6 +10,8 @@ OUT     := build/signoff
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco2.mk
+include eco/eco2_checks.mk
 include flow/antenna.mk
 
 .PHONY: all ci bench mutants coverage early model tracker-unit signoff clean
@@ -22,7 +24,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early \
-    eco-mutants eco-chains-release eco-chains-release-cases
+    eco-mutants eco-chains-release eco-chains-release-cases eco2-mutants eco2-chains-release antenna-strict-cases
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench
@@ -143,30 +145,39 @@ RELEASE_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-ca
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
                 signoff-capture-power signoff-bist-power handoff-1.0 handoff-1.0-check
-PATCH_STEPS   = eco-layout $(ECO_STEPS) handoff handoff-check handoff-check-cases
+PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff-1.1 handoff-1.1-check
+SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff handoff-check handoff-check-cases
+SIGNOFF_LINES = release-1.0 release-1.1 release-1.2
 
-# $(1) name of the line, $(2) its steps
+# $(1) name of the line, $(2) its steps, $(3) the layout step whose failure
+# skips the rest, $(4) make options of the line
 define signoff-line
 	failed=""; \
 	for step in $(2); do \
-	  case "$$failed $$step" in *eco-layout*eco-*|*eco-layout*handoff*) \
+	  case "$$failed $$step" in *$(3)*eco*|*$(3)*handoff*) \
 	    echo "== $$step skipped, the patch has no layout"; failed="$$failed $$step"; continue;; esac; \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $(4) $$step || failed="$$failed $$step"; \
 	done > build/signoff-$(1).log 2>&1; \
 	echo "$$failed" > build/signoff-$(1).failed
 endef
 
+# Release 1.2 starts from release 1.1's layout, which is built once before
+# the lines of both releases start. The release 1.2 line then leaves it as
+# it is, so that the two lines never rebuild the same files.
 signoff: gds
-	@rm -f build/signoff-release-1.0.failed build/signoff-release-1.1.failed
-	@echo "make signoff: steps of release 1.0 in build/signoff-release-1.0.log, of release 1.1 in build/signoff-release-1.1.log"
-	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS)); } & \
-	{ $(call signoff-line,release-1.1,$(PATCH_STEPS)); } & \
+	@rm -f $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed)
+	@echo "make signoff: the steps of each release in build/signoff-release-1.N.log"
+	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS),none,); } & \
+	{ $(MAKE) --no-print-directory eco-layout > build/signoff-release-1.1-layout.log 2>&1; \
+	  { $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); } & \
+	  { $(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout); } & \
+	  wait; } & \
 	wait
-	@failed="$$(cat build/signoff-release-1.0.failed build/signoff-release-1.1.failed 2>/dev/null | tr '\n' ' ')"; \
-	if [ ! -f build/signoff-release-1.0.failed ] || [ ! -f build/signoff-release-1.1.failed ]; then \
-	  echo "make signoff: a line of steps did not finish"; exit 1; \
-	fi; \
+	@failed="$$(cat $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed) 2>/dev/null | tr '\n' ' ')"; \
+	for line in $(SIGNOFF_LINES); do \
+	  if [ ! -f build/signoff-$$line.failed ]; then echo "make signoff: the line of $$line did not finish"; exit 1; fi; \
+	done; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -196,12 +207,14 @@ signoff-bist-power: gds
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-check handoff-check-cases
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check handoff-check-cases handoff-1.0-check handoff-1.1-check
 
-# make handoff builds the views of release 1.1 from the patch's layout, and
-# make handoff-1.0 those of release 1.0 from the release's own
+# make handoff builds the views of release 1.2 from the spares' layout with
+# the spare table, make handoff-1.1 and handoff-1.0 those of the earlier
+# releases from their own layouts
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_RESULTS ?= $(ECO2_RESULTS)
+HANDOFF_SPARES  ?= eco/bologna-$(ECO2_NAME).spares
 
 # Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
 HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
@@ -214,11 +227,14 @@ handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(
                 HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
                 openroad -no_splash -exit scripts/handoff_timing.tcl
 
-handoff: eco-layout
+handoff: eco2-layout
 	$(MAKE) --no-print-directory handoff-views
 
+handoff-1.1: eco-layout
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
+
 handoff-1.0: gds
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
 
 # The SPEF of each RC corner of sign-off is the nominal extraction, its
 # capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast
@@ -245,15 +261,19 @@ handoff-views:
 	  --output $(HANDOFF_DIR)/bologna_pinout.csv
 	openroad -python -exit scripts/chain_defs.py --database $(HANDOFF_RESULTS)/6_final.odb \
 	  --output $(HANDOFF_DIR)/bologna.chains
+	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/bologna.spares)
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) $(if $(HANDOFF_SPARES),--spares)
 
 # The check reads what make handoff left, and fails where a view is missing
 handoff-check:
 	$(HANDOFF_CHECK)
 
 handoff-1.0-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
+
+handoff-1.1-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
 
 # Each bad view must make the check fail with its own message
 handoff-check-cases:

@@ -3,7 +3,10 @@
 # Hand-off views against the chip's ports
 # =============================================================================
 #
-# Run with: python3 scripts/check_handoff.py --views DIR [--case CASE]
+# Run with: python3 scripts/check_handoff.py --views DIR [--spares] [--case CASE]
+#
+# With --spares the spare table is a view too, and every spare cell that it
+# names must stand in the physical netlist with its master.
 
 import argparse
 import csv
@@ -37,6 +40,7 @@ VIEWS = [
     ("pinout",           "pinout",   "bologna_pinout.csv"),
     ("chains",           "chains",   "bologna.chains"),
 ]
+SPARE_VIEW = ("spares", "spares", "bologna.spares")
 
 
 class ParseError(Exception):
@@ -302,6 +306,43 @@ def check_pinout(label, path, ports):
     check(f"{label} supply pads", not strange, f"{label} has supply pads {first_few(strange)}")
 
 
+def spare_cells(path):
+    """Cell and master of every row of the spare table's [cells] section."""
+    cells = {}
+    section = None
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        if line.startswith("["):
+            section = line
+            continue
+        if section != "[cells]":
+            continue
+        fields = line.split()
+        if len(fields) < 7 or not re.fullmatch(r"spare_\d\d_\w+_\d+", fields[1]):
+            raise ParseError(f"line {number} is not a spare cell row")
+        cells[fields[1]] = fields[2]
+    if not cells:
+        raise ParseError("no [cells] rows")
+    return cells
+
+
+def check_spares(label, path, physical):
+    cells = spare_cells(path)
+    text = open(physical).read()
+    placed = dict((name, master) for master, name in
+                  re.findall(r"^\s*(sg13g2_\w+)\s+(spare_\d\d_\w+_\d+)\s*\(", text, re.M))
+    missing = set(cells) - set(placed)
+    other = {n for n in set(cells) & set(placed) if placed[n] != cells[n]}
+    extra = set(placed) - set(cells)
+    check(f"{label} cells in the physical netlist", not missing,
+          f"{label} names cells {first_few(missing)}, not in the physical netlist")
+    check(f"{label} masters", not other,
+          f"{label} gives other masters for {first_few(f'{n} ({cells[n]}, netlist {placed[n]})' for n in other)}")
+    check(f"{label} lists every spare", not extra, f"{label} leaves out spare cells {first_few(extra)}")
+
+
 def check_sdc(label, path):
     folder = os.path.dirname(path)
     sourced = re.findall(r"^\s*source\s+\$constraints/(\S+)", open(path).read(), re.M)
@@ -324,12 +365,14 @@ def check_format(label, kind, path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", default=os.path.join(ROOT, "build/handoff"))
 parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl/bologna.sv"))
+parser.add_argument("--spares", action="store_true", help="the spare table is a view")
 parser.add_argument("--case", help="test case that puts bad views in place of built ones")
 arguments = parser.parse_args(sys.argv[1:])
 
 ports = None
+views = VIEWS + ([SPARE_VIEW] if arguments.spares else [])
 try:
-    paths = {key: os.path.join(arguments.views, relative) for key, _, relative in VIEWS}
+    paths = {key: os.path.join(arguments.views, relative) for key, _, relative in views}
     if arguments.case:
         case = runpy.run_path(arguments.case)
         folder = os.path.dirname(os.path.abspath(arguments.case))
@@ -348,7 +391,7 @@ try:
         ports = None
         check("RTL ports read", False, f"RTL cannot be read: {error}")
 
-    for key, kind, relative in VIEWS:
+    for key, kind, relative in views:
         path = paths[key]
         label = relative
         if path is None or not os.path.isfile(path):
@@ -361,6 +404,15 @@ try:
         check_format(label, kind, path)
         if kind == "sdc":
             check_sdc(label, path)
+        if kind == "spares":
+            physical = paths["physical-netlist"]
+            try:
+                if physical is None or not os.path.isfile(physical):
+                    raise ParseError("no physical netlist to hold it to")
+                check_spares(label, path, physical)
+            except (OSError, UnicodeDecodeError, ParseError) as error:
+                check(f"{label} read", False, f"{label} cannot be read: {error}")
+            continue
         if ports is None or kind not in ("lef", "liberty", "netlist", "physical", "pinout"):
             continue
         try:
