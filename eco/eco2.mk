@@ -68,6 +68,7 @@ eco2-plan: eco-layout
 
 ECO2_LAYOUT_INPUTS = $(ECO2_PLAN)/edits.tcl eco/eco_common.tcl eco/spare_place.tcl eco/held_route.tcl \
                      eco/spare_finish.tcl eco/spare_mend.tcl eco/spare_sites.py eco/antenna_diodes.py \
+                     eco/repair_places.py \
                      $(FLOW_SOURCE_DIR)/extract.tcl $(FLOW_SOURCE_DIR)/spef_scale.py \
                      $(FLOW_SOURCE_DIR)/fastroute.tcl $(FLOW_GDS_INPUTS)
 ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCE_DIR)/config.mk \
@@ -87,24 +88,28 @@ define eco2-held-route
 	  HELD_RELEASED=$(ECO2_RESULTS)/$(1)_released.txt HELD_TARGET=$(ECO2_RESULTS)/$(1)_placed.odb \
 	  HELD_OUTPUT=$(ECO2_RESULTS)/$(1)_routed.odb HELD_LABEL=$(1)" && \
 	env $$held HELD_PASS=probe $(call eco2-session,held_route.tcl,$(1)_probe,held: probe retry) && \
-	for round in 1 2 3; do \
-	  env $$held HELD_PASS=final HELD_ROUND=$$round $(ECO2_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/eco/held_route.tcl \
-	    RUN_LOG_NAME_STEM=$(1)_route$$round || exit 1; \
-	  grep -q "^held: route done" $(ECO2_LOGS)/$(1)_route$$round.log && break; \
-	  grep -q "^held: final retry" $(ECO2_LOGS)/$(1)_route$$round.log || exit 1; \
+	for attempt in 1 2 3; do \
+	  env $$held HELD_PASS=final HELD_ROUND=$$attempt $(ECO2_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/eco/held_route.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_route$$attempt || exit 1; \
+	  grep -q "^held: route done" $(ECO2_LOGS)/$(1)_route$$attempt.log && break; \
+	  grep -q "^held: final retry" $(ECO2_LOGS)/$(1)_route$$attempt.log || exit 1; \
 	done && \
 	grep -q "^held: route done" $(ECO2_LOGS)/$(1)_route*.log
 endef
 
-# Checks and repair of stage $(1), after the nets of the stages $(2)
+# Checks and repair of stage $(1), whose changed nets and those of the
+# stages before it are listed in the shell variable lists
 define eco2-finish
-	FINISH_START=$(1)_routed.odb FINISH_LABEL=$(1) \
-	FINISH_CHANGED="$(foreach stage,$(2),$(ECO2_RESULTS)/$(stage)_changed.txt $(ECO2_RESULTS)/$(stage)_released.txt)" \
+	FINISH_START=$(1)_routed.odb FINISH_LABEL=$(1) FINISH_CHANGED="$$lists" \
 	  $(call eco2-session,spare_finish.tcl,$(1)_finish,spares: finish)
 endef
 
-# Spares placed and routed (5_5), then antenna diodes where the checker
-# finds violators (5_6), repair, final report, GDS and fill
+# Spares placed and routed (5_5). Each finish then ends in one of three
+# ways: done; antenna violators, which get diodes beside their gates; or
+# cells added by repair, which get free sites. Diodes or repair cells are
+# placed and their nets routed around the held wires (5_6 on), and the
+# finish runs again, three rounds at most. Then the final report, GDS and
+# fill.
 eco2-layout: eco2-plan
 	@mkdir -p $(ECO2_FLOW)/stamps
 	@[ -f $(ECO_FLOW)/stamps/layout.sha256 ] || { echo "eco2-layout: no stamp of release 1.1's layout"; exit 1; }
@@ -119,16 +124,34 @@ eco2-layout: eco2-plan
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/ && \
 	  SPARE_EDITS=$(ECO2_PLAN)/edits.tcl $(call eco2-session,spare_place.tcl,5_5_spares_place,spares: place done) && \
 	  $(call eco2-held-route,5_5_spares) && \
-	  $(call eco2-finish,5_5_spares,5_5_spares) && \
-	  if grep -q "^spares: finish antenna retry" $(ECO2_LOGS)/5_5_spares_finish.log; then \
-	    openroad -python -exit eco/antenna_diodes.py --database $(ECO2_RESULTS)/5_5_spares_routed.odb \
-	      --violators $(ECO2_RESULTS)/5_5_spares_antennas.txt --label mend --edits $(ECO2_RESULTS)/5_6_mend_edits.tcl && \
-	    MEND_START=5_5_spares_routed.odb MEND_EDITS=$(ECO2_RESULTS)/5_6_mend_edits.tcl MEND_LABEL=5_6_mend \
-	      $(call eco2-session,spare_mend.tcl,5_6_mend_place,mend: place done) && \
-	    $(call eco2-held-route,5_6_mend) && \
-	    $(call eco2-finish,5_6_mend,5_5_spares 5_6_mend) && \
-	    grep -q "^spares: finish done" $(ECO2_LOGS)/5_6_mend_finish.log; \
-	  fi && \
+	  stage=5_5_spares && \
+	  lists="$(ECO2_RESULTS)/5_5_spares_changed.txt $(ECO2_RESULTS)/5_5_spares_released.txt" && \
+	  for round in 6 7 8; do \
+	    $(call eco2-finish,$${stage}) || exit 1; \
+	    log=$(ECO2_LOGS)/$${stage}_finish.log; \
+	    grep -q "^spares: finish done" $$log && break; \
+	    next=5_$${round}_mend; extra=""; \
+	    if grep -q "^spares: finish antenna retry" $$log; then \
+	      start=$${stage}_routed.odb; \
+	      openroad -python -exit eco/antenna_diodes.py --database $(ECO2_RESULTS)/$$start \
+	        --violators $(ECO2_RESULTS)/$${stage}_antennas.txt --label mend$$round \
+	        --edits $(ECO2_RESULTS)/$${next}_edits.tcl || exit 1; \
+	    elif grep -q "^spares: finish repair retry" $$log; then \
+	      start=$${stage}_repaired.odb; extra=$(ECO2_RESULTS)/$${stage}_repair_nets.txt; \
+	      openroad -python -exit eco/repair_places.py --database $(ECO2_RESULTS)/$$start \
+	        --cells $(ECO2_RESULTS)/$${stage}_repair_cells.txt --label repair$$round \
+	        --edits $(ECO2_RESULTS)/$${next}_edits.tcl || exit 1; \
+	    else \
+	      echo "eco2-layout: $$log ends in no known way"; exit 1; \
+	    fi; \
+	    MEND_START=$$start MEND_EDITS=$(ECO2_RESULTS)/$${next}_edits.tcl MEND_LABEL=$$next MEND_EXTRA=$$extra \
+	      $(call eco2-session,spare_mend.tcl,$${next}_place,mend: place done) || exit 1; \
+	    $(call eco2-held-route,$${next}) || exit 1; \
+	    stage=$$next; \
+	    lists="$$lists $(ECO2_RESULTS)/$${next}_changed.txt $(ECO2_RESULTS)/$${next}_released.txt"; \
+	  done && \
+	  { [ -f $(ECO2_LOGS)/$${stage}_finish.log ] || $(call eco2-finish,$${stage}); } && \
+	  grep -q "^spares: finish done" $(ECO2_LOGS)/$${stage}_finish.log && \
 	  $(ECO2_ORFS) do-6_final.sdc do-6_report do-gds && \
 	  $(FLOW_KLAYOUT) -r $(FLOW_SOURCE_DIR)/fill.py -rd input=$(ECO2_RESULTS)/6_1_merged.gds \
 	    -rd output=$(ECO2_RESULTS)/6_final.gds && \

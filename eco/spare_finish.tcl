@@ -65,19 +65,44 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-set cells_before [llength [$block getInsts]]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-set repairs [expr {[llength [$block getInsts]] - $cells_before}]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
-puts "spares: repair inserted $repairs cells"
-if {$repairs} {
-  error "spares: repair inserted $repairs cells, which need places and routes"
+
+# Cells of the repair go to a list with the nets they touch; the next
+# round gives them free sites and routes those nets around the held wires
+set repairs {}
+set repair_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend repairs [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set repair_nets [$net getName] 1
+      }
+    }
+  }
+}
+puts "spares: repair inserted [llength $repairs] cells"
+if {[llength $repairs]} {
+  foreach {name list} [list repair_cells $repairs repair_nets [dict keys $repair_nets]] {
+    set file [open $results/$::env(FINISH_LABEL)_$name.txt w]
+    puts $file [join $list "\n"]
+    close $file
+  }
+  orfs_write_db $results/$::env(FINISH_LABEL)_repaired.odb
+  puts "spares: finish repair retry"
+  exit
 }
 
 orfs_write_db $results/6_1_fill.odb

@@ -1,6 +1,6 @@
 # =============================================================================
 # spare_mend.tcl
-# Antenna diodes placed on the routed spares
+# Antenna diodes or repair cells placed on the routed spares
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,7 +12,8 @@ set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 source $::eco_dir/eco_common.tcl
 
-# The diodes go on sites that the edits chose, with every cell locked
+# The diodes or repair cells go on sites that the edits chose, with every
+# other cell locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
@@ -31,7 +32,19 @@ foreach {name status} $locked {
 }
 check_placement -verbose
 
-set changed [lsort [dict keys [changed_nets $block $before]]]
+# Nets that the repair split before this session count as changed too
+set changed [changed_nets $block $before]
+if {[info exists ::env(MEND_EXTRA)] && $::env(MEND_EXTRA) ne ""} {
+  set file [open $::env(MEND_EXTRA)]
+  while {[gets $file name] >= 0} {
+    if {[$block findNet $name] == "NULL"} {
+      error "mend: net $name of $::env(MEND_EXTRA) not in the database"
+    }
+    dict set changed $name 1
+  }
+  close $file
+}
+set changed [lsort [dict keys $changed]]
 set file [open $results/$::env(MEND_LABEL)_changed.txt w]
 foreach name $changed {
   set net [$block findNet $name]
@@ -41,7 +54,7 @@ foreach name $changed {
   puts $file $name
 }
 close $file
-puts "mend: [llength $changed] nets with antenna diodes"
+puts "mend: [llength $changed] nets changed"
 
 orfs_write_db $results/$::env(MEND_LABEL)_placed.odb
 write_def $results/$::env(MEND_LABEL)_placed.def
