@@ -69,6 +69,22 @@ proc segment_box {a b half ext_a ext_b} {
   return [list [expr {$xa - $half}] [expr {$ya - $ext_a}] [expr {$xa + $half}] [expr {$yb + $ext_b}]]
 }
 
+# A held net with a non-default rule (the clock tree's) keeps that rule's
+# spacing: its shapes on Metal3 to Metal5, where the trunks run, are
+# fenced by obstructions as wide as the extra spacing, so that no new wire
+# runs closer to it than the tree was routed for
+proc ndr_extra {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule == "NULL" || [$layer getName] ni {Metal3 Metal4 Metal5}} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule == "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 proc hold_net {net} {
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -101,6 +117,13 @@ proc hold_net {net} {
                      [lindex $previous 2] [lindex $point 2]]
           odb::dbSBox_create $swire $layer {*}$box NONE
           incr boxes
+          set extra [ndr_extra $net $layer]
+          if {$extra > 0} {
+            lassign $box x0 y0 x1 y1
+            odb::dbObstruction_create $::block $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+              [expr {$x1 + $extra}] [expr {$y1 + $extra}]
+            incr ::fences
+          }
         }
         set previous $point
       }
@@ -185,6 +208,7 @@ puts "held: patches of [dict size $patches] nets read from the DEF"
 
 set held 0
 set boxes 0
+set fences 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
     continue
@@ -197,6 +221,7 @@ foreach net [$block getNets] {
   incr held
 }
 puts "held: $held nets held as $boxes special shapes, [dict size $changed] to route"
+puts "held: $fences obstructions keep the spacing of the clock tree's rule"
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -58,24 +58,49 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-set held_cells {}
+# Loads stay free, the spares too, since a buffer put before a load needs
+# the load's cell free. The drivers of the changed nets are held, so that
+# no cell is resized; a resized cell would end the session below. The
+# spares are held again after the repair.
+set cells_before [dict create]
+set spares_held {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spares_held $inst
   }
 }
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+set drivers_held {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend drivers_held $inst
+    }
+  }
 }
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-foreach inst $held_cells {
+foreach inst $drivers_held {
   $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    error "spares: repair resized the cell $name"
+  }
+}
+foreach inst $spares_held {
+  $inst setDoNotTouch 1
 }
 
 # Cells of the repair go to a list with the nets they touch; the next
