@@ -145,9 +145,9 @@ RELEASE_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-ca
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
                 signoff-capture-power signoff-bist-power handoff-1.0 handoff-1.0-check
-PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff-1.1 handoff-1.1-check
-SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff handoff-check handoff-check-cases
-SIGNOFF_LINES = release-1.0 release-1.1 release-1.2
+PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff handoff-check handoff-check-cases
+SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff-1.2 handoff-1.2-check handoff-1.2-check-cases
+SIGNOFF_LINES = release-1.0 release-1.1
 
 # $(1) name of the line, $(2) its steps, $(3) the layout step whose failure
 # skips the rest, $(4) make options of the line
@@ -162,17 +162,11 @@ define signoff-line
 	echo "$$failed" > build/signoff-$(1).failed
 endef
 
-# Release 1.2 starts from release 1.1's layout, which is built once before
-# the lines of both releases start. The release 1.2 line then leaves it as
-# it is, so that the two lines never rebuild the same files.
 signoff: gds
 	@rm -f $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed)
 	@echo "make signoff: the steps of each release in build/signoff-release-1.N.log"
 	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS),none,); } & \
-	{ $(MAKE) --no-print-directory eco-layout > build/signoff-release-1.1-layout.log 2>&1; \
-	  { $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); } & \
-	  { $(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout); } & \
-	  wait; } & \
+	{ $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); } & \
 	wait
 	@failed="$$(cat $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed) 2>/dev/null | tr '\n' ' ')"; \
 	for line in $(SIGNOFF_LINES); do \
@@ -180,6 +174,16 @@ signoff: gds
 	done; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Release 1.2, the spare cells, is not yet part of make signoff: its line of
+# steps runs on its own, after release 1.1's layout
+signoff-1.2: gds
+	@$(MAKE) --no-print-directory eco-layout > build/signoff-release-1.2-base.log 2>&1 \
+	  || { echo "make signoff-1.2: release 1.1's layout failed"; exit 1; }
+	@$(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout)
+	@failed="$$(cat build/signoff-release-1.2.failed)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff-1.2: failed: $$failed"; exit 1; fi; \
+	echo "make signoff-1.2: every step passed"
 
 signoff-run: gds
 	$(SIGNOFF) --out $(OUT)/bologna
@@ -207,14 +211,15 @@ signoff-bist-power: gds
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check handoff-check-cases handoff-1.0-check handoff-1.1-check
+.PHONY: handoff handoff-1.0 handoff-1.2 handoff-views handoff-check handoff-check-cases handoff-1.0-check
+.PHONY: handoff-1.2-check handoff-1.2-check-cases
 
-# make handoff builds the views of release 1.2 from the spares' layout with
-# the spare table, make handoff-1.1 and handoff-1.0 those of the earlier
-# releases from their own layouts
+# make handoff builds the views of release 1.1, the last release, from the
+# patch's layout; make handoff-1.0 those of release 1.0, and make
+# handoff-1.2 those of the spares' layout with the spare table
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= $(ECO2_RESULTS)
-HANDOFF_SPARES  ?= eco/bologna-$(ECO2_NAME).spares
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_SPARES  ?=
 
 # Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
 HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
@@ -227,11 +232,12 @@ handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(
                 HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
                 openroad -no_splash -exit scripts/handoff_timing.tcl
 
-handoff: eco2-layout
+handoff: eco-layout
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-1.1: eco-layout
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
+handoff-1.2: eco2-layout
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=build/handoff-1.2 \
+	  HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares
 
 handoff-1.0: gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
@@ -263,6 +269,7 @@ handoff-views:
 	  --output $(HANDOFF_DIR)/bologna.chains
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/bologna.spares)
 
+HANDOFF_CASES ?= tests/cases/handoff/*.py
 HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) $(if $(HANDOFF_SPARES),--spares)
 
 # The check reads what make handoff left, and fails where a view is missing
@@ -272,13 +279,17 @@ handoff-check:
 handoff-1.0-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
 
-handoff-1.1-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
+handoff-1.2-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.2 HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares
+
+handoff-1.2-check-cases:
+	$(MAKE) --no-print-directory handoff-check-cases HANDOFF_DIR=build/handoff-1.2 \
+	  HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares HANDOFF_CASES="tests/cases/handoff/*.py tests/cases/handoff_spares/*.py"
 
 # Each bad view must make the check fail with its own message
 handoff-check-cases:
 	@mkdir -p $(dir $(HANDOFF_DIR))
-	@for case in tests/cases/handoff/*.py; do \
+	@for case in $(HANDOFF_CASES); do \
 	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
 	  if $(HANDOFF_CHECK) --case $$case > $(HANDOFF_DIR)-case.log 2>&1; then \
 	    echo "$$(basename $$case): check passed a bad input"; exit 1; \

@@ -58,31 +58,17 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# Loads stay free, the spares too, since a buffer put before a load needs
-# the load's cell free. The drivers of the changed nets are held, so that
-# no cell is resized; a resized cell would end the session below. The
-# spares are held again after the repair.
+# Every cell stays free while repair runs, the spares too, since a buffer
+# put before a load needs the load's cell free. A cell that repair resizes
+# gets its own master back afterwards, so that no release cell or spare
+# changes; the spares are held again after the repair.
 set cells_before [dict create]
 set spares_held {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [$inst getMaster]
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     lappend spares_held $inst
-  }
-}
-set drivers_held {}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend drivers_held $inst
-    }
   }
 }
 repair_design -slew_margin 5 -cap_margin 5 -verbose
@@ -90,15 +76,15 @@ repair_timing -hold -hold_margin 0.05 -verbose
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-foreach inst $drivers_held {
-  $inst setDoNotTouch 0
-}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    error "spares: repair resized the cell $name"
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] != [$inst getMaster]} {
+    $inst swapMaster [dict get $cells_before $name]
+    incr restored
   }
 }
+puts "spares: repair resized $restored cells, each given its own master back"
 foreach inst $spares_held {
   $inst setDoNotTouch 1
 }
