@@ -125,7 +125,7 @@ eco-layout: eco-plan gds
 # $(1) case files, $(2) check command given the case, $(3) log, $(4) word
 # that starts the failure line
 define eco-cases
-	@mkdir -p $(ECO_WORK)/cases
+	@mkdir -p $(ECO_WORK)/cases $(dir $(3))
 	@for case in $(1); do \
 	  expect=$$(sed -n 's/^#* *expect = "\(.*\)"$$/\1/p' $$case); \
 	  if $(2) > $(3) 2>&1; then \
