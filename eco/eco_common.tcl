@@ -151,3 +151,30 @@ proc report_slack {title} {
   puts "eco: setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 }
 
+
+# global_connect leaves the supply pins of a dont_touch cell unconnected,
+# so the spares and diodes are freed while it runs
+proc connect_supplies {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "supplies: $loose supply pins on no net after global_connect"
+  }
+}

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 set before [net_pins $block]
 source $::env(SPARE_EDITS)
-global_connect
+connect_supplies $block
 foreach {name status} $locked {
   set inst [$block findInst $name]
   if {$inst != "NULL"} {
