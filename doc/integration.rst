@@ -267,17 +267,18 @@ figures.
 The lane and host budgets of section 5 are taken at the pins against the
 board clock edge at the ``board_clk`` pin. The insertion delay of the board
 tree is inside the chip and already within those budgets. The tree figures
-are listed below (own clock check, slow corner).
+of release 1.0 are listed below (own clock check, slow corner). Those of the
+later releases are in sections 12.3 and 13.3.
 
 =====================================  ============  ====================  ======
 Figure                                 Limit         Measured              Run
 =====================================  ============  ====================  ======
-Board clock insertion, from its pin    < 3.5 ns      2.80 ns maximum       14
-Skew, core domain, func                < 0.6 ns      0.41 ns               14
-Skew, board domain, func               < 0.6 ns      0.49 ns               14
-Skew, SPI domain, func                 < 0.6 ns      0.01 ns               14
-Skew, each group clock, shift          < 0.6 ns      0.42 ns worst         14
-Clock pins over 150 ps slew, typical   none          none                  13
+Board clock insertion, from its pin    < 3.5 ns      2.66 ns maximum       18
+Skew, core domain, func                < 0.6 ns      0.47 ns               18
+Skew, board domain, func               < 0.6 ns      0.44 ns               18
+Skew, SPI domain, func                 < 0.6 ns      0.01 ns               18
+Skew, each group clock, shift          < 0.6 ns      0.35 ns worst         18
+Clock-pin slew, typical                150 ps        91.6 ps worst         18
 =====================================  ============  ====================  ======
 
 
@@ -765,9 +766,11 @@ What is open or close to its limit is listed below.
      - 18
      - not changeable in this layout
    * - Extra DRC rules and strict antenna deck of the kit
-     - Not run
-     - none
-     - open
+     - On release 1.1's GDS: the extra rules add no marker; the strict
+       antenna deck finds net11987 at ratios 211.3 and 211.5 against 200
+       (two gates, 20 markers), which release 1.2 is to mend with a diode
+     - 22
+     - release 1.1: extra rules met, antenna allowed by written rows
    * - IOVDD power
      - Not analysed (section 10)
      - none
@@ -872,3 +875,41 @@ corner is listed in ``runs/20-worst-paths.txt``. The patch added 626 cells
 (583 gates of the new read answer and flags, 12 flip-flops and 31 repair
 buffers) and removed the 340 gates of the old read answer. No cell of
 release 1.0 moved.
+
+
+13 Release 1.2, in progress
+===========================
+
+Release 1.2 is to add spare cells to release 1.1 for later metal-only
+changes (``doc/plan.rst``, section 16). It is not built: its layout ends,
+but the recovery of the spare flip-flops' reset branches is not met, so
+there is no release 1.2 for the chip team yet, and release 1.1's views
+(section 12) stand. What it will change, once it closes, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change in release 1.2
+   * - Netlists, GDS, SPEF
+     - 51 clusters of 12 spare cells and 3 tie cells, named
+       ``spare_NN_KIND_K``, their tie nets ``spare_NN_tie_0`` to ``_2``,
+       antenna diodes and the buffers of their repair
+   * - Spare table
+     - ``bologna.spares``: every cluster's centre and every spare cell's
+       master, place, orientation, tie nets and, for its flip-flop, group,
+       clock leaf, reset and scan enable branches and scan input
+   * - Chain definitions
+     - 51 more scan flip-flops, one in each cluster; chains of 208 and 209,
+       833 flip-flops in each group
+   * - Liberty, SDC, pinout, LEF
+     - Unchanged in pins and arcs
+   * - Software
+     - Unchanged; ``ID`` stays 0xB011
+
+A metal-only change takes the nearest cluster with the cells it needs
+(``doc/plan.rst``, section 16.4): the gate's inputs are cut from their tie
+net and joined to the new signals, and its output to its loads; a spare
+flip-flop keeps its clock, reset and scan wiring, so the chains and their
+lengths stay as the chain definitions give.

@@ -1130,3 +1130,148 @@ in place. While ``repair_design`` runs, the release's unchanged nets are
 held, because the flow counts antenna diodes into a net's fanout and would
 buffer nets that sign-off finds within the limit. The record of the first
 such ECO is ``runs/20-eco1.rst``.
+
+
+16 Spare cells
+==============
+
+16.1 Count and mix
+------------------
+
+Release 1.2 adds spare cells to release 1.1, so that a later fix can be
+made in metal alone. Each spare is placed in a cluster with its own tie
+cells. The mix below follows the cell types of release 1.1's patch cone,
+in which NAND2 (20 %), inverters (17 %) and buffers (14 %) led, and adds
+the gates that a metal-only change most often needs to build a missing
+term: an AOI21 or OAI21 for an and-or term, a MUX2 for a select, an XOR2
+for a parity or compare bit, and one scan flip-flop for a new state bit.
+
+===================  =====  =================================
+Cell                 Count  Inputs held by
+===================  =====  =================================
+``sg13g2_sdfrbpq_1``   1    D on tie 0, others as in 16.3
+``sg13g2_mux2_1``      1    tie 2 (high)
+``sg13g2_xor2_1``      1    tie 1 (low)
+``sg13g2_a21oi_1``     1    tie 1 (low)
+``sg13g2_o21ai_1``     1    tie 1 (low)
+``sg13g2_nand2_1``     2    tie 2 (high)
+``sg13g2_nor2_1``      2    tie 0 (low)
+``sg13g2_buf_2``       1    tie 0 (low)
+``sg13g2_inv_1``       2    tie 0 (low)
+``sg13g2_tielo``       2    drives tie 0 and tie 1
+``sg13g2_tiehi``       1    drives tie 2
+===================  =====  =================================
+
+A cluster takes 185.1 um2. The 23 tied inputs load tie 0 and tie 1 with 8
+each and tie 2 with 7, within the fanout limit of 8 in the Liberty files.
+Two per cent of release 1.1's standard-cell area (453,355 um2) would allow
+48 clusters. The cover of section 16.2 takes 47, and one more for each of
+the four units where changes are most likely makes 51 clusters, 9,438.5
+um2 or 2.08 % of that area (``eco/bologna-eco2.spares``, run 22). Every cell is named
+``spare_NN_KIND_K`` (cluster, kind, index), the tie nets
+``spare_NN_tie_0`` to ``spare_NN_tie_2``, and the spare flip-flop's output
+``spare_NN_scan``. Spares, tie cells and tie nets are dont_touch, so that no
+repair takes or resizes them.
+
+16.2 Places
+-----------
+
+Every flip-flop of the design must have a cluster centre within 150 um.
+Centres are chosen on a 20 um grid among points where a spare flip-flop
+fits within four rows and 20 um, by a greedy cover of all 3,283 flip-flops
+at 140 um, which leaves 10 um for the cells of a cluster spreading around
+its centre. The cover takes 47 clusters. The other four go to the control
+registers, the SPI target, the slot tracker and the merge engine, each at
+the unit's flip-flop farthest from every cluster so far, because changes
+have landed there (release 1.1) or are most likely. The farthest
+flip-flop lies 141.2 um from a cluster centre.
+
+The cells of a cluster go on free sites around the centre, the largest
+first, with one free site to each side. A site is free where only fillers
+stood. The release's wires on Metal1 and Metal2 stay where they are (section
+16.5), so a cell of up to 12 sites goes only where no such wire crosses it,
+and a wider one where none crosses a column under one of its pins.
+Otherwise the router finds no access to the new pins. Of the 532,723 free
+sites, 96,510 lie under such wires. The generated table
+``eco/bologna-eco2.spares`` lists every cluster and cell, and ``make
+eco2-spare-check`` holds the layout to it.
+
+16.3 Clock, reset and scan of the spare flip-flops
+--------------------------------------------------
+
+Each spare flip-flop joins a scan group like any other, so that a metal
+change which takes it needs no clock or scan rewiring. Its CLK hangs on a
+leaf net of its group's tree with fewer than eight loads, where the leaf's
+wire passes nearest. Leaves that clock a flip-flop of release 1.1's worst
+paths take none (``eco/release-1.1-worst-flops.txt``): the SPI output
+register, which launches the worst setup path of func and bist, and the
+lanes' input registers, which end the worst hold path in capture. A spare
+adds a pin and a new wire to its leaf, which moves the clock of the leaf's
+flip-flops by a few picoseconds, and those paths have none to give. Leaves of the board and SPI branches count with the
+group clock that they carry in test mode, so a spare there runs on the
+branch's own clock in func mode. Its RESET_B comes from the reset tree of
+the leaf's own flip-flops, on the nearest branch with room. Where the leaf
+clocks only flip-flops without a reset, whose RESET_B is tied, the group's
+nearest reset tree serves. SCE comes from the nearest scan enable branch
+with room.
+
+The 51 flip-flops bring the scan flip-flops to 3,332. The chains become
+four of 209 and twelve of 208, and each group holds 833, a quarter. Groups
+are chosen first, within each group's need (12 for group 0, 13 for the
+others), so that the farthest leaf with room is as near as any choice
+allows, and then the sum of the distances is least. On release 1.1 the
+farthest is 302 um (run 22): CTS filled most leaves to the fanout limit of
+8, and where a cluster's own groups have no leaf with room nearby, its
+flip-flop hangs on a far one, and its reset branch follows. That long
+wire is what repair must then buffer (section 16.5). Every chain keeps a quarter of
+its length in each group to within one, as in release 1.0, which fixes how
+many spares of each group a chain takes. Within a group, the spares are
+matched to those places so that the added scan wire is least, and each
+enters its group's run where its own added wire is shortest.
+
+16.4 Use in a metal-only change
+-------------------------------
+
+A change takes the nearest cluster with the cells it needs. The input pins
+of a taken gate are cut from their tie net and joined to the new signals,
+and its output is joined to its loads, all in metal and via layers. An
+unused input of a taken gate stays on its tie net. A taken spare flip-flop
+keeps its clock, reset and scan wiring; only D and, where the state bit is
+read, Q's functional loads are added. The scan chain then passes through
+the new state bit as through any other. Base layers, fill cells and the
+clock tree stay as release 1.2 leaves them.
+
+16.5 Layout method
+------------------
+
+``make eco2-layout`` places the spares on a copy of release 1.1's final
+database with every release cell locked. Only fillers make way, and the
+rest of their sites take new fillers. The nets whose pins changed (tie
+nets, the spare flip-flops' clock leaves, reset and scan enable branches,
+and the scan links) lose their wires and are routed again. Every other
+signal net keeps its wire: a scratch copy read from DEF turns each of
+those nets into a special net whose shapes the router may not move, the
+changed nets are routed there, and their new wires are copied into the
+database. The router does not know a special net's non-default rule, so
+the clock tree's wires on Metal3 to Metal5 are fenced by obstructions as
+wide as that rule's extra spacing; without them, new wires beside the
+trunks raised the clock arrival at ``lane3_frame``'s capture register by
+23 ps in the flow's view (run 22).
+
+Where a held wire leaves a changed net no way into a release cell's pin,
+the router cannot finish. A first pass, cut short, names the held nets
+that its remaining violations touch; those nets are released, lose their
+wires and are routed with the changed nets, and a final pass may release
+more, up to three times. A released net is a neighbour that the router
+moved, and is counted among the rerouted nets.
+
+The routed patch is then checked. Antenna violators get a diode beside
+their gate on a free site, and repair may buffer only the changed nets:
+every other net is held from it. Cells stay free while it runs, since a
+buffer put before a load needs the load's cell free, and a cell that it
+resizes gets its own master back, so that no release cell or spare
+changes. Diodes and repair cells
+are placed on free sites clear of the held wires, as the spares were, and
+their nets are routed around the held wires again, up to three rounds,
+until the check finds nothing to add. The flow's final report, GDS merge
+and ``flow/fill.py`` follow as for the earlier releases.
