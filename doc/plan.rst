@@ -1146,21 +1146,21 @@ the gates that a metal-only change most often needs to build a missing
 term: an AOI21 or OAI21 for an and-or term, a MUX2 for a select, an XOR2
 for a parity or compare bit, and one scan flip-flop for a new state bit.
 
-===================  =====  =================================
-Cell                 Count  Inputs held by
-===================  =====  =================================
-``sg13g2_sdfrbpq_1``   1    D on tie 0, others as in 16.3
-``sg13g2_mux2_1``      1    tie 2 (high)
-``sg13g2_xor2_1``      1    tie 1 (low)
-``sg13g2_a21oi_1``     1    tie 1 (low)
-``sg13g2_o21ai_1``     1    tie 1 (low)
-``sg13g2_nand2_1``     2    tie 2 (high)
-``sg13g2_nor2_1``      2    tie 0 (low)
-``sg13g2_buf_2``       1    tie 0 (low)
-``sg13g2_inv_1``       2    tie 0 (low)
-``sg13g2_tielo``       2    drives tie 0 and tie 1
-``sg13g2_tiehi``       1    drives tie 2
-===================  =====  =================================
+======================  =====  =================================
+Cell                    Count  Inputs held by
+======================  =====  =================================
+``sg13g2_sdfrbpq_1``    1      D on tie 0, others as in 16.3
+``sg13g2_mux2_1``       1      tie 2 (high)
+``sg13g2_xor2_1``       1      tie 1 (low)
+``sg13g2_a21oi_1``      1      tie 1 (low)
+``sg13g2_o21ai_1``      1      tie 1 (low)
+``sg13g2_nand2_1``      2      tie 2 (high)
+``sg13g2_nor2_1``       2      tie 0 (low)
+``sg13g2_buf_2``        1      tie 0 (low)
+``sg13g2_inv_1``        2      tie 0 (low)
+``sg13g2_tielo``        2      drives tie 0 and tie 1
+``sg13g2_tiehi``        1      drives tie 2
+======================  =====  =================================
 
 A cluster takes 185.1 um2. The 23 tied inputs load tie 0 and tie 1 with 8
 each and tie 2 with 7, within the fanout limit of 8 in the Liberty files.

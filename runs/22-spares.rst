@@ -34,7 +34,7 @@ file::
 
 The picture shows release 1.1's cells grey and the 791 cells that run 22
 added red (spares, tie cells, diodes and repair buffers), over the core
-(300 to 1,650 um by 300 to 2,370 um; the white blocks are the SRAMs)::
+(300 to 1,650 um by 300 to 2,370 um; the white blocks are the SRAMs).
 
 .. image:: images/spares-cells-run22.png
    :width: 300
