@@ -23,7 +23,7 @@ checked with the kit's extra DRC rules and its strict antenna deck. It is
 recovery of reset branches that its spare flip-flops stretched is not met,
 and its reset and crossing wiring is wrong for some spares (below).
 
-What stands (run 22, `runs/22-spares.rst`):
+What stands (run 22, with the layout scripts of commit bc1c534, `runs/22-spares.rst`):
 
 - The plan (`doc/plan.rst`, section 16; `eco/spare_plan.py`): 51 clusters
   of 12 spare cells and 3 tie cells, 765 cells and 9,438.5 um2 (2.08 % of
