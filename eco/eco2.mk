@@ -46,12 +46,49 @@ eco2-coverage: eco2-source
 	$(ECO2_SIGNOFF) --only lock,design,coverage --out $(OUT)/$(ECO2_NAME)-coverage
 
 # -----------------------------------------------------------------------------
+# Tight paths of release 1.1
+# -----------------------------------------------------------------------------
+
+# Flip-flops and nets on paths of release 1.1 with little slack, from its
+# sign-off parasitics. The plan hangs no spare on their leaves or branches,
+# and the held-wire routing keeps new wires a track away from their nets.
+# The list is committed, since the plan must not wait for a sign-off run.
+ECO2_TIGHT_SETUP := 0.25
+ECO2_TIGHT_HOLD  := 0.12
+ECO2_TIGHT_WORK  := $(ECO2_WORK)/tight
+ECO2_TIGHT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+ECO2_TIGHT_PADS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io
+ECO2_TIGHT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+.PHONY: eco2-tight
+
+eco2-tight: eco-layout
+	signoff run $(ECO_CONFIG) --only parasitics --out $(OUT)/$(ECO_NAME)-parasitics
+	@mkdir -p $(ECO2_TIGHT_WORK)
+	for run in slow_1p08V_125C:slow_1p08V_3p0V_125C:slow_1p08V_125C:max:$(ECO2_TIGHT_SETUP) \
+	           fast_1p32V_m40C:fast_1p32V_3p6V_m40C:fast_1p32V_m55C:min:$(ECO2_TIGHT_HOLD); do \
+	  IFS=: read corner pads sram check limit <<< "$$run"; \
+	  for mode in func shift capture bist; do \
+	    TIGHT_DATABASE=$(ECO_RESULTS)/6_final.odb TIGHT_SPEF=$(OUT)/$(ECO_NAME)-parasitics/parasitics/$$corner.spef \
+	    TIGHT_LIBERTY="$(ECO2_TIGHT_CELLS)_$$corner.lib $(ECO2_TIGHT_PADS)_$$pads.lib $(ECO2_TIGHT_SRAM)_$$sram.lib" \
+	    TIGHT_SDC=constraints/$$mode.sdc TIGHT_MODE=$$mode TIGHT_CORNER=$$corner TIGHT_CHECK=$$check \
+	    TIGHT_LIMIT=$$limit TIGHT_OUTPUT=$(ECO2_TIGHT_WORK)/$$mode-$$corner.txt \
+	      openroad -exit -no_init eco/tight_paths.tcl > $(ECO2_TIGHT_WORK)/$$mode-$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^tight:" $(ECO2_TIGHT_WORK)/*.log; \
+	[ $$status = 0 ] && [ $$(grep -l "^tight:" $(ECO2_TIGHT_WORK)/*.log | wc -l) = 8 ]
+	python3 eco/tight_merge.py --output eco/release-1.1-tight.txt --setup $(ECO2_TIGHT_SETUP) \
+	  --hold $(ECO2_TIGHT_HOLD) $(ECO2_TIGHT_WORK)/*.txt
+
+# -----------------------------------------------------------------------------
 # Spare plan
 # -----------------------------------------------------------------------------
 
 .PHONY: eco2-plan eco2-layout
 
-ECO2_PLAN_OUTPUTS = $(ECO2_PLAN)/edits.tcl $(ECO2_PLAN)/bologna-$(ECO2_NAME).chains \
+ECO2_PLAN_OUTPUTS = $(ECO2_PLAN)/edits.tcl $(ECO2_PLAN)/fences.txt $(ECO2_PLAN)/bologna-$(ECO2_NAME).chains \
                     $(ECO2_PLAN)/bologna-$(ECO2_NAME).spares $(ECO2_PLAN)/bologna-$(ECO2_NAME).frozen.toml
 
 eco2-plan: eco-layout
@@ -59,14 +96,14 @@ eco2-plan: eco-layout
 	openroad -python -exit eco/spare_plan.py --database $(ECO_RESULTS)/6_final.odb \
 	  --chains eco/bologna-$(ECO_NAME).chains --edits $(ECO2_PLAN)/edits.tcl \
 	  --chains-out $(ECO2_PLAN)/bologna-$(ECO2_NAME).chains --spares-out $(ECO2_PLAN)/bologna-$(ECO2_NAME).spares \
-	  --frozen-out $(ECO2_PLAN)/bologna-$(ECO2_NAME).frozen.toml --diodes eco/release-1.1-antennas.txt --keep eco/release-1.1-worst-flops.txt \
-	  --report $(ECO2_PLAN)/report.txt
+	  --frozen-out $(ECO2_PLAN)/bologna-$(ECO2_NAME).frozen.toml --diodes eco/release-1.1-antennas.txt --keep eco/release-1.1-worst-flops.txt --tight eco/release-1.1-tight.txt \
+	  --fences-out $(ECO2_PLAN)/fences.txt --report $(ECO2_PLAN)/report.txt
 
 # -----------------------------------------------------------------------------
 # Spares placed, routed around the held wires, and finished
 # -----------------------------------------------------------------------------
 
-ECO2_LAYOUT_INPUTS = $(ECO2_PLAN)/edits.tcl eco/eco_common.tcl eco/spare_place.tcl eco/held_route.tcl \
+ECO2_LAYOUT_INPUTS = $(ECO2_PLAN)/edits.tcl $(ECO2_PLAN)/fences.txt eco/eco_common.tcl eco/spare_place.tcl eco/held_route.tcl \
                      eco/spare_finish.tcl eco/spare_mend.tcl eco/spare_sites.py eco/antenna_diodes.py \
                      eco/repair_places.py \
                      $(FLOW_SOURCE_DIR)/extract.tcl $(FLOW_SOURCE_DIR)/spef_scale.py \
@@ -84,7 +121,7 @@ endef
 # names the held nets in the way, and up to three final passes route them
 # too until none is left
 define eco2-held-route
-	held="HELD_DEF=$(ECO2_RESULTS)/$(1)_placed.def HELD_CHANGED=$(ECO2_RESULTS)/$(1)_changed.txt \
+	held="HELD_DEF=$(ECO2_RESULTS)/$(1)_placed.def HELD_FENCES=$(ECO2_PLAN)/fences.txt HELD_CHANGED=$(ECO2_RESULTS)/$(1)_changed.txt \
 	  HELD_RELEASED=$(ECO2_RESULTS)/$(1)_released.txt HELD_TARGET=$(ECO2_RESULTS)/$(1)_placed.odb \
 	  HELD_OUTPUT=$(ECO2_RESULTS)/$(1)_routed.odb HELD_LABEL=$(1)" && \
 	env $$held HELD_PASS=probe $(call eco2-session,held_route.tcl,$(1)_probe,held: probe retry) && \

@@ -85,6 +85,26 @@ proc ndr_extra {net layer} {
   return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
+# Nets of the clock network and of release 1.1's tight paths are fenced a
+# whole pitch wide on the same layers, which leaves a free track beside
+# them: a new wire on the next track added up to 8 fF to such a net
+proc fence_extra {net layer} {
+  if {![dict exists $::fenced [$net getName]] || [$layer getName] ni {Metal3 Metal4 Metal5}} {
+    return 0
+  }
+  return [$layer getPitch]
+}
+
+set fenced [dict create]
+set file [open $::env(HELD_FENCES)]
+while {[gets $file name] >= 0} {
+  if {[$block findNet $name] == "NULL"} {
+    error "held: fenced net $name is not in the DEF"
+  }
+  dict set fenced $name 1
+}
+close $file
+
 proc hold_net {net} {
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -117,7 +137,7 @@ proc hold_net {net} {
                      [lindex $previous 2] [lindex $point 2]]
           odb::dbSBox_create $swire $layer {*}$box NONE
           incr boxes
-          set extra [ndr_extra $net $layer]
+          set extra [expr {max([ndr_extra $net $layer], [fence_extra $net $layer])}]
           if {$extra > 0} {
             lassign $box x0 y0 x1 y1
             odb::dbObstruction_create $::block $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
@@ -221,7 +241,7 @@ foreach net [$block getNets] {
   incr held
 }
 puts "held: $held nets held as $boxes special shapes, [dict size $changed] to route"
-puts "held: $fences obstructions keep the spacing of the clock tree's rule"
+puts "held: $fences obstructions keep the spacing of the clock tree's rule and the fenced nets' free track"
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -441,7 +441,11 @@ try:
     if "spoil_text" in case:
         text = case["spoil_text"](text)
     summary, ports, rows = read_chain_file(text)
+    # A case rewires flip-flops, and the spares of release 1.2 are
+    # dont_touch, which the database refuses to rewire
     if "spoil" in case:
+        for inst in block.getInsts():
+            inst.setDoNotTouch(False)
         case["spoil"](block, rows)
 
     check_summary(summary, ports, rows)

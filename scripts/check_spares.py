@@ -47,6 +47,11 @@ TIE_KINDS = ("tielo", "tiehi")
 TIE_NET = {("tielo", 0): 0, ("tielo", 1): 1, ("tiehi", 0): 2}
 FLOP_LINKS = ("CLK", "RESET_B", "SCE", "SCD")
 
+# The layout's repair round may buffer a link net after the plan, and its
+# antenna rounds add diodes to spare nets, so both pass and nothing else does
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+DIODE  = "sg13g2_antennanp"
+
 SECTIONS = ("summary", "clusters", "cells")
 SUMMARY_KEYS = {"clusters": int, "cells": int, "area_um2": float, "reach_um": float}
 SPARE_NAME = re.compile(r"spare_(\d\d)_(" + "|".join(MIX) + r")_(\d+)$")
@@ -60,6 +65,7 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 
 failures = []
 notes = []
+buffered = {}
 
 
 def fail(text):
@@ -100,8 +106,37 @@ def drivers(net):
     return found
 
 
+def is_diode(iterm):
+    return iterm.getInst().getMaster().getName() == DIODE
+
+
 def loads(net):
-    return [i for i in net.getITerms() if i.isInputSignal()]
+    return [i for i in net.getITerms() if i.isInputSignal() and not is_diode(i)]
+
+
+def buffer_chain(net, planned):
+    """Buffers between the planned net and net, from net upwards, or None
+    and the reason that the walk stopped."""
+    chain = []
+    seen = set()
+    while clean(net.getName()) != planned:
+        here = clean(net.getName())
+        seen.add(here)
+        sources = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(sources) != 1 or net.getBTerms():
+            return None, f"{here} is driven by {first_few(drivers(net)) or 'nothing'}, not by one buffer"
+        inst = sources[0].getInst()
+        inputs = [i for i in inst.getITerms() if i.isInputSignal()]
+        stop = f"{clean(inst.getName())} ({inst.getMaster().getName()})"
+        if not BUFFER.match(inst.getMaster().getName()) or len(inputs) != 1:
+            if not chain:
+                return None, f"{here} is driven by {stop}, not by a buffer"
+            return None, f"its buffer chain {first_few(chain)} starts from {here}, driven by {stop}, not from {planned}"
+        chain.append(clean(inst.getName()))
+        net = inputs[0].getNet()
+        if net is None or clean(net.getName()) in seen:
+            return None, f"buffer {chain[-1]} has {'no input net' if net is None else 'its input on a loop'}"
+    return chain, None
 
 
 # -----------------------------------------------------------------------------
@@ -241,8 +276,16 @@ def check_cells(block, table, dbu):
             iterm = inst.findITerm(pin)
             net = iterm.getNet() if iterm is not None else None
             found = clean(net.getName()) if net is not None else "nothing"
-            if found != net_name:
+            if found == net_name:
+                continue
+            if row["kind"] != "flop" or pin not in FLOP_LINKS or net is None:
                 fail(f"{row['name']}/{pin} is on {found}, the table gives {net_name}")
+                continue
+            chain, reason = buffer_chain(net, net_name)
+            if chain is None:
+                fail(f"{row['name']}/{pin} is on {found}, the table gives {net_name}, and {reason}")
+            else:
+                buffered[f"{row['name']}/{pin}"] = chain
 
     extra = sorted(set(spares) - listed)
     if extra:
@@ -393,7 +436,8 @@ def check_open_output(iterm):
     net = iterm.getNet()
     if net is None:
         return
-    reached = [pin_name(i) for i in net.getITerms() if i != iterm] + [b.getName() for b in net.getBTerms()]
+    reached = [pin_name(i) for i in net.getITerms() if i != iterm and not is_diode(i)]
+    reached += [b.getName() for b in net.getBTerms()]
     if reached:
         fail(f"spare output {pin_name(iterm)} drives {first_few(reached)} on {clean(net.getName())}")
 
@@ -406,7 +450,7 @@ def check_scan_link(number, iterm):
         return
     if clean(net.getName()) != expected:
         fail(f"{pin_name(iterm)} is on {clean(net.getName())}, the plan gives {expected}")
-    reached = [i for i in net.getITerms() if i != iterm]
+    reached = [i for i in net.getITerms() if i != iterm and not is_diode(i)]
     scan_inputs = [i for i in reached if i.isInputSignal() and i.getMTerm().getName() == "SCD"]
     if len(scan_inputs) != 1 or len(reached) != 1 or net.getBTerms():
         pins = [pin_name(i) for i in reached] + [b.getName() for b in net.getBTerms()]
@@ -483,6 +527,17 @@ try:
         shares = ", ".join(f"{spread[k]} at {k}" for k in sorted(spread))
         report.append(("tie loads", f"{min(spread)} to {max(spread)} per net, limit {TIE_FANOUT} "
                                     f"({shares} of {len(tie_loads)} nets)"))
+
+    # Repair buffers and diodes
+    if buffered:
+        depths = [len(chain) for chain in buffered.values()]
+        pins = collections.Counter(name.split("/")[1] for name in buffered)
+        report.append(("buffered links", f"{len(buffered)} pins ({', '.join(f'{pins[p]} {p}' for p in sorted(pins))}) "
+                                         f"behind {min(depths)} to {max(depths)} buffers"))
+    spare_nets = {i.getNet().getName(): i.getNet() for inst in spares.values() for i in inst.getITerms()
+                  if i.getNet() is not None and i.getSigType() == "SIGNAL"}
+    diodes = {i.getInst().getName() for net in spare_nets.values() for i in net.getITerms() if is_diode(i)}
+    report.append(("antenna diodes", f"{len(diodes)} on spare nets, counted as no load"))
 
     # Area
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares.values()) / dbu / dbu

@@ -9,7 +9,7 @@ expect = "chain 0:"
 
 
 def clock_pin(text, name):
-    match = re.search(re.escape("\\" + name) + r"\s+\((?:[^;]*?)\.CLK\(([^()]*?)\s*\)", text)
+    match = re.search(r"(?<=\s)\\?" + re.escape(name) + r"\s+\((?:[^;]*?)\.CLK\(([^()]*?)\s*\)", text)
     if match is None:
         raise ValueError(f"no CLK pin found on {name}")
     return match

@@ -10,7 +10,7 @@ expect = "chain 6:"
 
 def scan_input(text, name):
     # The net keeps its trailing blank, which ends an escaped name
-    pattern = re.escape("\\" + name) + r"\s+\((?:[^;]*?)\.SCD\(([^()]*)\)"
+    pattern = r"(?<=\s)\\?" + re.escape(name) + r"\s+\((?:[^;]*?)\.SCD\(([^()]*)\)"
     match = re.search(pattern, text)
     if match is None:
         raise ValueError(f"no SCD pin found on {name}")
