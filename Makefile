@@ -138,16 +138,18 @@ top-layer-cases:
 
 # Every step runs, and the target fails if any of them failed. Once release
 # 1.0 is rebuilt, its checks and sign-off run beside the layout and the
-# checks of release 1.1, each line of steps with a log of its own. The
-# patch's steps are skipped when its layout fails.
+# checks of release 1.1, and release 1.2's line follows release 1.1's, each
+# line of steps with a log of its own. A patch's steps are skipped when its
+# layout fails. Release 1.2 waits for release 1.1's whole line, because both
+# lines would otherwise run release 1.1's plan at once.
 RELEASE_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
                 signoff-capture-power signoff-bist-power handoff-1.0 handoff-1.0-check
-PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff handoff-check handoff-check-cases
-SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff-1.2 handoff-1.2-check handoff-1.2-check-cases
-SIGNOFF_LINES = release-1.0 release-1.1
+PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff-1.1 handoff-1.1-check handoff-1.1-check-cases
+SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff handoff-check handoff-check-cases
+SIGNOFF_LINES = release-1.0 release-1.1 release-1.2
 
 # $(1) name of the line, $(2) its steps, $(3) the layout step whose failure
 # skips the rest, $(4) make options of the line
@@ -166,7 +168,10 @@ signoff: gds
 	@rm -f $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed)
 	@echo "make signoff: the steps of each release in build/signoff-release-1.N.log"
 	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS),none,); } & \
-	{ $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); } & \
+	{ $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); \
+	  if grep -qw eco-layout build/signoff-release-1.1.failed; then \
+	    echo " eco2-layout" > build/signoff-release-1.2.failed; \
+	  else $(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout); fi; } & \
 	wait
 	@failed="$$(cat $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed) 2>/dev/null | tr '\n' ' ')"; \
 	for line in $(SIGNOFF_LINES); do \
@@ -175,8 +180,8 @@ signoff: gds
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Release 1.2, the spare cells, is not yet part of make signoff: its line of
-# steps runs on its own, after release 1.1's layout
+# Release 1.2's line alone, after release 1.1's layout, as make signoff
+# runs it once release 1.1's line has ended
 signoff-1.2: gds
 	@$(MAKE) --no-print-directory eco-layout > build/signoff-release-1.2-base.log 2>&1 \
 	  || { echo "make signoff-1.2: release 1.1's layout failed"; exit 1; }
@@ -211,15 +216,15 @@ signoff-bist-power: gds
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 handoff-1.2 handoff-views handoff-check handoff-check-cases handoff-1.0-check
-.PHONY: handoff-1.2-check handoff-1.2-check-cases
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check handoff-check-cases handoff-1.0-check
+.PHONY: handoff-1.1-check handoff-1.1-check-cases
 
-# make handoff builds the views of release 1.1, the last release, from the
-# patch's layout; make handoff-1.0 those of release 1.0, and make
-# handoff-1.2 those of the spares' layout with the spare table
+# make handoff builds the views of release 1.2, the last release, from the
+# spares' layout with the spare table; make handoff-1.1 and make
+# handoff-1.0 those of the earlier releases
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_SPARES  ?=
+HANDOFF_RESULTS ?= $(ECO2_RESULTS)
+HANDOFF_SPARES  ?= eco/bologna-$(ECO2_NAME).spares
 
 # Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
 HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
@@ -232,12 +237,11 @@ handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(
                 HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
                 openroad -no_splash -exit scripts/handoff_timing.tcl
 
-handoff: eco-layout
+handoff: eco2-layout
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-1.2: eco2-layout
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=build/handoff-1.2 \
-	  HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares
+handoff-1.1: eco-layout
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
 
 handoff-1.0: gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
@@ -269,7 +273,7 @@ handoff-views:
 	  --output $(HANDOFF_DIR)/bologna.chains
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/bologna.spares)
 
-HANDOFF_CASES ?= tests/cases/handoff/*.py
+HANDOFF_CASES ?= tests/cases/handoff/*.py $(if $(HANDOFF_SPARES),tests/cases/handoff_spares/*.py)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) $(if $(HANDOFF_SPARES),--spares)
 
 # The check reads what make handoff left, and fails where a view is missing
@@ -279,12 +283,11 @@ handoff-check:
 handoff-1.0-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
 
-handoff-1.2-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.2 HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares
+handoff-1.1-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
 
-handoff-1.2-check-cases:
-	$(MAKE) --no-print-directory handoff-check-cases HANDOFF_DIR=build/handoff-1.2 \
-	  HANDOFF_SPARES=eco/bologna-$(ECO2_NAME).spares HANDOFF_CASES="tests/cases/handoff/*.py tests/cases/handoff_spares/*.py"
+handoff-1.1-check-cases:
+	$(MAKE) --no-print-directory handoff-check-cases HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
 
 # Each bad view must make the check fail with its own message
 handoff-check-cases:

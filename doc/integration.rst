@@ -24,8 +24,9 @@ and section 11 gives what is open.
 ------------------
 
 ``make handoff`` builds the views listed below from the final database of
-release 1.1 (section 12), and ``make handoff-1.0`` builds those of release
-1.0 into ``build/handoff-1.0``. None of them is committed.
+release 1.2 (section 13), with its spare table, and ``make handoff-1.1``
+and ``make handoff-1.0`` build those of the earlier releases into
+``build/handoff-1.1`` and ``build/handoff-1.0``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -877,14 +878,16 @@ buffers) and removed the 340 gates of the old read answer. No cell of
 release 1.0 moved.
 
 
-13 Release 1.2, in progress
-===========================
+13 Release 1.2
+==============
 
-Release 1.2 is to add spare cells to release 1.1 for later metal-only
-changes (``doc/plan.rst``, section 16). It is not built: its layout ends,
-but the recovery of the spare flip-flops' reset branches is not met, so
-there is no release 1.2 for the chip team yet, and release 1.1's views
-(section 12) stand. What it will change, once it closes, is listed below.
+Release 1.2 adds spare cells to release 1.1 for later metal-only changes
+(``doc/plan.rst``, section 16), as a base-layer revision made on release
+1.1's final database: 51 clusters, each with its own tie cells and one
+spare scan flip-flop, placed on free sites with every release cell kept
+where it was. The function, the pins and ``ID`` (0xB011) are release
+1.1's. Its layout and sign-off are run 23, and what is still open is
+listed in the README. The views change as listed below.
 
 .. list-table::
    :header-rows: 1

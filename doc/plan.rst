@@ -1183,8 +1183,14 @@ at 140 um, which leaves 10 um for the cells of a cluster spreading around
 its centre. The cover takes 47 clusters. The other four go to the control
 registers, the SPI target, the slot tracker and the merge engine, each at
 the unit's flip-flop farthest from every cluster so far, because changes
-have landed there (release 1.1) or are most likely. The farthest
-flip-flop lies 141.2 um from a cluster centre.
+have landed there (release 1.1) or are most likely.
+
+A cluster then moves towards clock leaves and reset branches with room
+(section 16.3), by up to 150 um from its place in the cover and 40 um over
+a unit, while every flip-flop stays within 140 um of some centre. Each
+sweep gives the clusters their groups (section 16.3) and moves the
+farthest first. The farthest flip-flop lies 144.3 um from a cluster
+centre (run 23).
 
 The cells of a cluster go on free sites around the centre, the largest
 first, with one free site to each side. A site is free where only fillers
@@ -1202,32 +1208,58 @@ eco2-spare-check`` holds the layout to it.
 Each spare flip-flop joins a scan group like any other, so that a metal
 change which takes it needs no clock or scan rewiring. Its CLK hangs on a
 leaf net of its group's tree with fewer than eight loads, where the leaf's
-wire passes nearest. Leaves that clock a flip-flop of release 1.1's worst
-paths take none (``eco/release-1.1-worst-flops.txt``): the SPI output
-register, which launches the worst setup path of func and bist, and the
-lanes' input registers, which end the worst hold path in capture. A spare
-adds a pin and a new wire to its leaf, which moves the clock of the leaf's
-flip-flops by a few picoseconds, and those paths have none to give. Leaves of the board and SPI branches count with the
+wire passes nearest. Leaves of the board and SPI branches count with the
 group clock that they carry in test mode, so a spare there runs on the
-branch's own clock in func mode. Its RESET_B comes from the reset tree of
-the leaf's own flip-flops, on the nearest branch with room. Where the leaf
-clocks only flip-flops without a reset, whose RESET_B is tied, the group's
-nearest reset tree serves. SCE comes from the nearest scan enable branch
-with room.
+branch's own clock in func mode.
+
+A spare adds a pin and a new wire to its leaf, which moves the clock of
+the leaf's flip-flops by a few picoseconds, and new wires beside a net add
+to its load. Neither may touch a path with little slack, so release 1.1's
+tight paths are listed first (``eco/release-1.1-tight.txt``, from ``make
+eco2-tight``): every flip-flop and net with a setup slack under 0.25 ns at
+the slow corner or a hold slack under 0.12 ns at the fast corner, in any
+mode, read from release 1.1's sign-off parasitics. These limits leave
+about three times the largest loss that run 22 saw on such a path (31 ps
+of setup on the slot tracker, 9 ps of hold at ``lane3_frame``). The list
+holds 75 flip-flops and 342 nets. A leaf that clocks a tight flip-flop,
+or is itself tight, takes no spare, nor do the leaves of
+``eco/release-1.1-worst-flops.txt``, and no tight flip-flop sends or
+receives a spare's scan link.
+
+RESET_B comes from a reset tree of the spare's own clock domain whose
+source is a synchronizer clocked in that domain, so that the spare adds no
+reset crossing. A domain is the clock net above the leaf's buffers,
+inverters and clock gates, up to a clock multiplexer or pad. The SPI
+target's domain is reset straight from ``rst_n`` and has no such tree, so
+its leaves take no spare. The branch is one of the leaf's own flip-flops'
+where it has room and lies within 20 um of the domain's nearest branch
+with room, and that branch otherwise. SCE comes from the nearest scan
+enable branch with room. No branch that is tight takes a spare.
 
 The 51 flip-flops bring the scan flip-flops to 3,332. The chains become
-four of 209 and twelve of 208, and each group holds 833, a quarter. Groups
-are chosen first, within each group's need (12 for group 0, 13 for the
-others), so that the farthest leaf with room is as near as any choice
-allows, and then the sum of the distances is least. On release 1.1 the
-farthest is 302 um (run 22): CTS filled most leaves to the fanout limit of
-8, and where a cluster's own groups have no leaf with room nearby, its
-flip-flop hangs on a far one, and its reset branch follows. That long
-wire is what repair must then buffer (section 16.5). Every chain keeps a quarter of
-its length in each group to within one, as in release 1.0, which fixes how
-many spares of each group a chain takes. Within a group, the spares are
-matched to those places so that the added scan wire is least, and each
-enters its group's run where its own added wire is shortest.
+four of 209 and twelve of 208, and each group holds 833, a quarter. Every
+chain keeps a quarter of its length in each group to within one, as in
+release 1.0, which fixes how many spares of each group a chain takes.
+Groups are chosen within each group's need (12 for group 0, 13 for the
+others), so that the longer of a spare's clock and reset wires is as short
+as any choice allows, and then their sum is least. Within a group, the
+spares are matched to the chains' places in the same way by the longer of
+the two new scan links (sender to spare, spare to receiver).
+
+The leaves and reset branches with room are few, because CTS and the
+reset buffering filled most of them to the fanout limit of 8. The plan of
+this release gives the figures below (run 23).
+
+===========================  ==========  ===========  ===========
+Wire of a spare flip-flop    Median um   Longest um   Over 200 um
+===========================  ==========  ===========  ===========
+Clock leaf                   47          561          7
+Reset branch                 36          636          14
+Longer new scan link         52          335          10
+===========================  ==========  ===========  ===========
+
+The longest reset wires serve spares in the lanes, where the core
+domain's reset branches near the lanes are full or on tight paths.
 
 16.4 Use in a metal-only change
 -------------------------------
@@ -1254,9 +1286,14 @@ those nets into a special net whose shapes the router may not move, the
 changed nets are routed there, and their new wires are copied into the
 database. The router does not know a special net's non-default rule, so
 the clock tree's wires on Metal3 to Metal5 are fenced by obstructions as
-wide as that rule's extra spacing; without them, new wires beside the
-trunks raised the clock arrival at ``lane3_frame``'s capture register by
-23 ps in the flow's view (run 22).
+wide as that rule's extra spacing. Every net of the clock network and
+every tight net of section 16.3 is fenced a whole track pitch wide on the
+same layers, which leaves a free track beside it. In run 22, without
+these fences, new scan links on the next track added up to 8 fF to
+tight nets of the slot tracker, which cost 31 ps of setup, and new wires
+beside the core clock's trunks added up to 6 fF to them, while the clock
+arrival at ``lane3_frame``'s capture register moved 9 ps later at the
+fast corner.
 
 Where a held wire leaves a changed net no way into a release cell's pin,
 the router cannot finish. A first pass, cut short, names the held nets

@@ -43,17 +43,18 @@ reason = "the spare flip-flops, one in each cluster, hang on a leaf of their gro
 # ----------------------------------------------------------------------------
 
 # Cells added: 51 clusters of 12 spare cells and 3 tie cells (765), the
-# diode on net11987 that the strict antenna deck asks for, the 19 diodes
-# and 6 buffers of the routed patch's checks and repair (run 22). Nets
-# rerouted: the nets whose pins changed, 390 in the place session and
-# those of the repair's buffers, and no neighbour.
+# diode on net11987 that the strict antenna deck asks for, and the 2 diodes
+# and 5 buffers of the routed patch's checks and repair (run 23). Nets
+# rerouted: the 402 nets whose pins changed (397 in the place session, the
+# 2 diodes' and the 10 of the repair's buffers, some of them the same), and
+# no neighbour.
 [[goal]]
 figure = "cells_added"
-max    = 791.0
+max    = 773.0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 399.0
+max    = 402.0
 
 [[goal]]
 figure = "cells_moved"
