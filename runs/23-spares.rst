@@ -10,8 +10,8 @@ equal to run 20 (the same ``6_final.odb``, byte for byte). The plan and
 the held-wire routing change from run 22 in three ways, each for a fault
 that run 22 found: the spares keep away from release 1.1's tight paths,
 a spare is reset only from a synchronizer of its own clock domain, and new
-scan links are kept short. The layout's scripts are those of the commit
-that adds this record.
+scan links are kept short. The layout's scripts are those of commit
+19fb9b4.
 
 Cause and fix
 -------------

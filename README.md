@@ -267,8 +267,14 @@ first runs every own check of release 1.0 with its bad inputs, the whole
 handoff-1.0` with the check of its views. The second lays out the patch of
 release 1.1 (`make eco-layout`), compares its plan with the committed chain
 file and frozen list, and runs the same own checks, sign-off and power
-variants on it, and `make handoff` with the check of its views. It fails
-when any step fails, and lists them. From a clean checkout it took 135 min
+variants on it, and `make handoff-1.1` with the check of its views. When
+it ends, a third line (`build/signoff-release-1.2.log`) lays out release
+1.2's spares (`make eco2-layout`), compares the plan with the committed
+chain file, spare table and frozen list, and runs every own check with its
+bad inputs, the spare check, the strict antenna check, the whole sign-off
+with the kit's extra DRC rules, the power variants and `make handoff` with
+the check of its views. It fails when any step fails, and lists them. The
+three lines have not yet run together from a clean checkout. From a clean checkout it took 135 min
 30 s on 8 threads for both releases (run 21, commit d7a4916), and 84 min 14
 s for release 1.0 alone (run 19, commit 5a13d68).
 
@@ -280,10 +286,10 @@ Other targets:
 | `make place`, `make gds` | the flow to detailed placement or to the filled GDS (ORFS, 8 threads) |
 | `make signoff-run`, `make signoff-shift-power` | the whole sign-off, and power and IR in shift |
 | `make signoff-capture-power`, `make signoff-bist-power` | power and IR of capture traffic and of the BIST march |
-| `make handoff`, `make handoff-check` | release 1.1's hand-off views in `build/handoff`, and the check of their files and ports |
-| `make handoff-1.0`, `make handoff-1.0-check` | release 1.0's hand-off views in `build/handoff-1.0`, and their check |
-| `make handoff-1.2`, `make handoff-1.2-check` | the spares' hand-off views in `build/handoff-1.2` with the spare table, and their check, which also holds the table to the physical netlist |
-| `make signoff-1.2` | release 1.2's line of steps after release 1.1's layout: the spares' layout, every own check, the strict antenna check, sign-off, power variants and hand-off views |
+| `make handoff`, `make handoff-check` | release 1.2's hand-off views in `build/handoff` with the spare table, and the check of their files and ports, which also holds the table to the physical netlist |
+| `make handoff-1.1`, `make handoff-1.0`, `make handoff-1.1-check`, `make handoff-1.0-check` | the earlier releases' hand-off views in `build/handoff-1.1` and `build/handoff-1.0`, and their checks |
+| `make signoff-1.2` | release 1.2's line of steps alone, after release 1.1's layout, as `make signoff` runs it |
+| `make eco2-tight` | release 1.1's tight flip-flops and nets from its sign-off parasitics, into the committed `eco/release-1.1-tight.txt` |
 | `make eco-source`, `make eco-bench`, `make eco-mutants` | the patched copy of the sources, and its bench under `signoff/bologna-eco1.toml` |
 | `make eco-synth`, `make eco-plan`, `make eco-layout` | the patched RTL's synthesis, the plan of edits and chains, and the patch's layout to the filled GDS |
 | `make eco-signoff-run`, `make eco-signoff-shift-power` | the whole sign-off of the patch, and its power variants (also capture and bist) |
