@@ -19,17 +19,19 @@ facing the host pads on the east side.
 Release 1.2 is release 1.1 with spare cells for later metal-only changes,
 laid out as a base-layer ECO on release 1.1's database and checked with
 the kit's extra DRC rules and its strict antenna deck. It is **not
-released and not signed off**. Its layout was made afresh from the
-committed files (run 23, layout scripts of commit 19fb9b4,
-`runs/23-spares.rst`), and its whole sign-off passes every check but two:
-the goal on rerouted nets, now listed, and the top-layer tool row.
+released and not signed off**: its sign-off ends open on two listed rows
+only, but its setup and hold margins are still under release 1.1's,
+which release 1.2 must keep. Its layout was made from the committed files
+in run 23 (layout scripts of commit 19fb9b4, `runs/23-spares.rst`) and
+made again, equal, by `make signoff` from a clean checkout of commit
+e35bbe6 in run 24 (`runs/24-release.rst`).
 
-| Figure (run 23) | Target | Release 1.2 |
+| Figure (runs 23 and 24) | Target | Release 1.2 |
 |---|---|---|
 | Spare cells | about 2 % of 453,355 um2 | 51 clusters, 765 cells, 9,438.5 um2 (2.08 %) |
 | Farthest flip-flop from a cluster | 150 um | 144.3 um |
 | Chains and groups | within one | 208 to 209, 833 in each group |
-| Cells added, moved | spares, ties and repairs; 0 moved | 773 (765, 3 diodes, 5 buffers); 0 moved |
+| Cells added, moved | spares, ties and repairs; 0 moved | 773 (765, 3 diodes, 5 buffers; sign-off counts 770, without the diodes); 0 moved |
 | Nets rerouted | the 402 whose pins changed | 421 (20 held neighbours released, listed) |
 | Setup WNS, all modes and corners | at least 0.0887 ns (release 1.1) | 0.0883 ns (`spi_miso`, slow) |
 | Hold WNS, all modes and corners | at least 0.0565 ns (release 1.1) | 0.0531 ns (`lane3_frame`, capture, fast) |
@@ -38,35 +40,41 @@ the goal on rerouted nets, now listed, and the top-layer tool row.
 | Kit's extra DRC rules, release 1.2 | no marker | none (872 Pad.fR at bond pads not counted) |
 | Strict antenna deck, release 1.1 / 1.2 | no marker | 20 allowed on net11987 / none |
 
-Sign-off of run 23 (`signoff run signoff/bologna-eco2.toml --record`):
-lock, size, design, structure, placement, equiv, antenna, parasitics,
-electrical, slack, corners, crossings, frozen, grid, macros, clocks,
-constrained, exceptions, sdc, coverage, bench, power, gatesim, rtl, ir,
-mutants, lvs and drc (extra rules) passed; routing is open on the
-top-layer tool row; goals failed on nets rerouted (421, at most 399 in
-that run's configuration). The goal now holds run 23's 402 changed nets
-and `signoff/pending` lists the 20 released neighbours, which `--only
-frozen,goals` reads as open. The verdict of that run was SIGNOFF FAIL.
+`make signoff` from a clean checkout of e35bbe6 (run 24, 8 threads, an
+empty HOME, the locked limits beside the checkout) passed every step in
+4 h 05 min. It rebuilt release 1.0 and release 1.1 with the figures of
+runs 18 and 20 (the record item passed on both, and release 1.1's plan
+gave the committed chain file and frozen list), each again SIGNOFF OPEN
+on the top-layer tool row alone. It built release 1.2 with run 23's
+figures: the plan gave the committed chain file, spare table and frozen
+list, the held-wire routing released the same 20 neighbours, and the
+whole sign-off with the kit's extra DRC rules ended
 
-Own checks on run 23's layout passed: plan compare, chain compare and
-chain check, the spare check, scan shift through all 16 chains (8,052
-bits), memory BIST (two marches), four-state reset (3,334 flip-flops),
-hold share, clock check, top layer, and `make handoff` with its check,
-each with its bad inputs failing as they must.
+    SIGNOFF OPEN bologna-eco2 (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt, levels, faults
+
+with routing open on the top-layer tool row and goals open on the listed
+row of rerouted nets (421, at most 402). The own checks of all three
+releases passed and their bad inputs failed: plan and chain compare,
+chain check, the spare check, scan shift through all 16 chains, memory
+BIST, four-state reset, hold share, clock check, top layer, the strict
+antenna deck, and the hand-off views with their check (`make handoff`
+builds release 1.2's). Sign-off was version 1.6d; its top-layer item was
+tried again in run 24 and flags the same 49 pad nets at their bond pads.
 
 What is open:
 
-- Margins: setup is 0.4 ps and hold 3.4 ps under release 1.1's. The spares
-  keep away from release 1.1's tight paths and the clock and tight nets
-  are fenced on Metal3 to Metal5, but two clock nets still gained about
-  1 fF; where was not traced.
+- Margins: setup is 0.4 ps and hold 3.4 ps under release 1.1's. Run 24
+  traced them: a net of the repair step's buffers on the next Metal2
+  track beside the core clock's trunk (+1.9 fF, 2.2 ps of hold), tie nets
+  of one cluster on Metal2 beside the clock multiplexer of lanes 2 and 3
+  (0.8 ps), and tie nets of two clusters two Metal3 tracks from the SPI
+  clock's trunk (+1.1 fF, the 0.4 ps of setup). The fence covers only the
+  next track on Metal3 to Metal5; the trunks need a wider one and Metal2,
+  which needs a new layout of release 1.2.
 - Nets rerouted: 20 held neighbours blocked every way into a release pin
   and were released by the router (listed in `signoff/pending`).
 - Reset wires: few reset branches of a spare's own domain have room, so 14
   spares take a reset branch over 200 um away (636 um at most, run 23).
-- `make signoff` now runs release 1.2's line after release 1.1's, but the
-  three lines have not run from a clean checkout, and no full sign-off
-  has run with the new goals.
 
 ## Release 1.1
 
