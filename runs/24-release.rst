@@ -132,3 +132,21 @@ nets that clock no register themselves) wider on Metal3 to Metal5 and
 beside their Metal2 runs too, and it needs a new layout of release 1.2,
 its sign-off and another build from a clean checkout. This run did not
 change the layout.
+
+Run 25: a wider fence, stopped
+------------------------------
+
+Beside run 24, from 18:22, a layout of release 1.2 tried the fix above at
+8 threads on a copy of run 24's release 1.1: the 398 trunks of the
+clock network fenced two pitches wide on Metal3 to Metal5 and a pitch
+wide beside their Metal2 runs of 10 um and more (5,785 obstructions
+against 5,304). It routed worse: 52 violations after the probe pass
+(23 in run 23), 20 held nets to release, among them a clock leaf
+(``clknet_leaf_107`` of output buffer 0), and the first final pass still
+held 25 to 30 violations after more than 60 iterations and about an hour, when it was
+stopped. Two pitches around every trunk close too many ways into the
+spares' pins; the change was not committed. The next layout keeps the
+single pitch on Metal3 to Metal5 for most of the network and widens it
+only where run 24 found the new wires: the heads and trunks from the clock
+pads, beside their Metal2 runs, and around clusters ``spare_00``,
+``spare_01`` and ``spare_45``.

@@ -23,3 +23,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 22-spares,bc1c534,spare-cell ECO layout of release 1.2 on release 1.1 and its whole signoff (drc not ended),0.085,0.000,0.048,not reported,not ended,not recorded,51 clusters and 765 spare and tie cells; 390 changed nets routed with 25448 held and 14 moved; 20 diodes and 6 repair buffers; grid (supply pins of dont_touch spares) crossings electrical and ir fail; strict antenna 0 markers on release 1.2 and 20 allowed on release 1.1; extra DRC rules 0 markers on release 1.1
 23-spares,19fb9b4,spare-cell ECO layout of release 1.2 made afresh and its whole signoff with --record,0.0883,0.000,0.0531,not reported,0,462870,51 clusters 765 spare and tie cells; 402 changed nets routed with 25453 held and 20 released; 3 diodes and 5 repair buffers; every check passes but goals (421 rerouted; 20 neighbours listed) and the top-layer tool row; SIGNOFF FAIL on the old goal; extra DRC rules and strict antenna clean on release 1.2
 24-release,e35bbe6,make signoff from a clean checkout (three releases),0.0883,0.000,0.0531,not reported,0,462873,releases 1.0 and 1.1 rebuilt with the figures of runs 18 and 20 and release 1.2 with those of run 23; every step passed; SIGNOFF OPEN on all three with only listed rows (top-layer tool row; release 1.2 also rerouted nets); 244 min 53 s on 8 threads
+25-spares-fence,e35bbe6 with an uncommitted fence change,ECO layout of release 1.2 stopped in its first final pass,,,,,,,trunks fenced two pitches on Metal3 to Metal5 and beside Metal2 runs: 52 probe violations and 20 released (a clock leaf among them); 25 to 30 violations left after more than 60 final iterations; stopped after about an hour; not committed

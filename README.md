@@ -70,7 +70,8 @@ What is open:
   (0.8 ps), and tie nets of two clusters two Metal3 tracks from the SPI
   clock's trunk (+1.1 fF, the 0.4 ps of setup). The fence covers only the
   next track on Metal3 to Metal5; the trunks need a wider one and Metal2,
-  which needs a new layout of release 1.2.
+  which needs a new layout of release 1.2. A first try that fenced every
+  trunk two pitches wide (run 25) did not route and was stopped.
 - Nets rerouted: 20 held neighbours blocked every way into a release pin
   and were released by the router (listed in `signoff/pending`).
 - Reset wires: few reset branches of a spare's own domain have room, so 14
