@@ -558,7 +558,8 @@ capture, at 40 % of the 50 ns period, so a change of ``scan_enable`` is
 timed only with ``core_clk`` at the capture period. After ``scan_enable``
 rises, ``host_data`` shows the captured value of the last
 flip-flop of each chain before the first shift edge. The memories are
-disabled, so the payload words of any frame in capture are undefined.
+disabled, so every word of a frame in capture is undefined. Its length and
+``host_sof`` follow section 3 of the Bologna interface specification.
 
 8.3 Chains
 ----------

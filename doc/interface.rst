@@ -308,9 +308,11 @@ checker waits for the next rising strobe, so one bad packet cannot spoil the
 packet after it. A disabled lane ignores its pins (section 6.2).
 
 A packet whose header passes is offered to the slot tracker with its sequence
-number. The tracker grants it a slot or drops it. A dropped header adds one to
-``LANE_DROPS``. The payload of a granted packet is written into its slot as it
-arrives, and the packet counts for the chirp only when its CRC passes. The
+number once the word after the header is complete. A packet whose strobe falls
+before then fails without reaching the tracker. The tracker grants an offered
+header a slot or drops it. A dropped header adds one to ``LANE_DROPS``. The
+payload of a granted packet is written into its slot as it arrives, and the
+packet counts for the chirp only when its CRC passes. The
 rules by which the tracker grants, drops and closes slots are stated in
 section 4 (Slot protocol) of the specification. In short, a packet is written
 only into a slot that still waits for its lane, a header whose chirp has
@@ -344,8 +346,8 @@ word 0 of a frame and low with all other halves.
 ``host_ready`` can change in any cycle. While it is low the presented half
 waits, and nothing is lost. With ``host_ready`` held high one half transfers
 in each board cycle, so a frame of N words takes 2 N consecutive
-cycles. When a second frame is waiting as the first ends, ``host_valid`` is
-low for at most four board cycles between them.
+cycles. When the next frame has been written to the other output buffer as
+one ends, ``host_valid`` is low for at most four board cycles between them.
 
 Frames leave in the order in which their slots closed. ``host_valid`` is low
 while the host port is in reset and, outside bist mode, while no frame is
@@ -595,11 +597,17 @@ A slot times out when the number of ticks since it opened reaches
 ``TIMEOUT``. The tick counter runs freely, so a slot closes between
 (TIMEOUT - 1) x 16 and TIMEOUT x 16 core cycles after it opened, plus the
 tracker's latency. The exact bounds are given in section 4.7 (Timer) of the
-specification. A ``TIMEOUT`` of 0 acts as 1. The reset value 0x0280 gives
-10,240 core cycles, which is 86.8 us or about 2,170 board cycles (a little
-over four chirp periods at full load). A write to ``TIMEOUT`` applies to all
-open slots from the next comparison, so lowering it closes each open slot that
-has already reached the new value.
+specification. The tracker resolves a header, and opens the slot of a new
+chirp, one board cycle and four to five core cycles (74 to 83 ns at 25 and
+118 MHz) after the board clock edge that samples the last nibble of the word
+after the header. It applies a verdict one board cycle and three to four core
+cycles (65 to 74 ns) after the edge that samples the strobe low after the CRC
+word. A header that waits behind those of other lanes is resolved up to three
+core cycles later (section 10). A ``TIMEOUT`` of 0 acts as 1. The reset value
+0x0280 gives 10,240 core cycles, which is 86.8 us or about 2,170 board cycles
+(about four chirp periods at full load, two at SLOTS 4). A write to
+``TIMEOUT`` applies to all open slots from the next comparison, so lowering it
+closes each open slot that has already reached the new value.
 
 A slot is in use from the header that opens it until its frame is written or
 it is released with no frame. ``SLOT_STATUS`` is all zero after a reset of the
@@ -626,8 +634,9 @@ Counter                Event
 =====================  ==============================================================
 
 A packet that is dropped and then fails its CRC counts in both
-``LANE_DROPS`` and ``LANE_ERRORS``. A packet with a bad header counts only as
-an error, because it never reaches the tracker. A packet lost to a reset is
+``LANE_DROPS`` and ``LANE_ERRORS``. A packet with a bad header, or one that
+ends before the word after its header is complete, counts only as an error,
+because it never reaches the tracker. A packet lost to a reset is
 not counted.
 
 5.4 Lane status
@@ -797,8 +806,9 @@ clock domain. The lane FIFOs are emptied on
 both sides, so each lane capture drops the packet in progress and resumes at
 its next rising strobe. The output buffer handover is cleared on both sides,
 so both output buffers count as empty, the host port drops the frame it is
-sending and ``host_valid`` falls at once. All slots become free, the memory
-of recently framed chirps is cleared, and the frame number restarts at 0.
+sending and ``host_valid`` falls within five core cycles after the 24th rising
+``spi_sck`` edge of the write. All slots become free, the memory of recently
+framed chirps is cleared, and the frame number restarts at 0.
 
 7.4 Board soft reset
 --------------------
@@ -811,7 +821,8 @@ claim of its lane on its slot is released. A frame being written to an output
 buffer is abandoned, and its slot is released with no frame and without
 entering the memory of recently framed chirps, so a late packet of that chirp
 can open it again. The host port drops the frame it is sending and
-``host_valid`` falls at once. The frame number restarts at 0.
+``host_valid`` falls within five core cycles after the 24th rising ``spi_sck``
+edge of the write. The frame number restarts at 0.
 
 The slot tracker is not reset but flushed. It serves no header during the
 flush, and its open and closed slots are kept with the lanes that had passed.
@@ -930,9 +941,9 @@ While ``test_mode`` is 1 and ``scan_enable`` is 0, all four group gates are
 open and every branch runs on ``core_clk``, so the chip works as one
 synchronous design at the capture period. Lane pins are sampled and frames
 leave on ``core_clk`` edges, with the framing and ``host_sof`` of section 3.
-The memories are disabled, so the payload words of such a frame are
-undefined. A pulse on ``rst_n`` during shift clears the phase counter, and
-group 0 shifts at the first ``core_clk`` edge after ``rst_n`` rises.
+The memories are disabled, so every word of such a frame is undefined. A
+pulse on ``rst_n`` during shift clears the phase counter, and group 0 shifts
+at the first ``core_clk`` edge after ``rst_n`` rises.
 
 The chains, their lengths and their order through the groups are given in
 section 10 (Scan) of the specification.
@@ -1058,7 +1069,8 @@ ports, which the pins cannot always reach, are given in section 4.10
    * - Core and board soft reset bits both set
      - The union of both resets, with the slot tracker reset.
    * - A write to ``CTRL`` that sets a soft reset while a frame is being sent
-     - ``host_valid`` falls at once and the frame is not resumed
+     - ``host_valid`` falls within five core cycles after the 24th rising
+       ``spi_sck`` edge of the write, and the frame is not resumed
        (section 7.7).
 
 The effect of each reset alone on the crossings it touches is given in

@@ -1,8 +1,9 @@
 The slot tracker lines up the packets of one chirp across the four lanes. It
 keeps ``SLOTS`` slots, and slot k of the tracker stands for slot k of every
 lane buffer. A lane checker asks the tracker for a slot with the sequence
-number of each good header, writes the payload of a granted packet into that
-slot of its own lane buffer, and reports a verdict when the CRC word arrives.
+number of each good header once the word after the header is complete,
+writes the payload of a granted packet into that slot of its own lane buffer,
+and reports a verdict when the CRC word arrives.
 The tracker closes a slot when every enabled lane has passed or its timer
 expires, queues it for the merge engine in closing order, and frees it when
 the frame has been written. These rules are the ordering protocol of the chip.
