@@ -71,7 +71,9 @@
       "+test=shift +slots=8",
       "+test=random +slots=8",
       "+test=protocol +slots=8",
-      "+test=capture +slots=8"
+      "+test=capture +slots=8",
+      "+test=lane_status +slots=8 +watchdog_ns=4000000",
+      "+test=scan_enable_func +slots=8"
     ]
   },
   "spec": "doc/interface.rst",

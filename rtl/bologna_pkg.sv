@@ -28,13 +28,14 @@ package bologna_pkg;
   localparam logic [6:0] REG_BIST_CTRL    = 7'h03;
   localparam logic [6:0] REG_BIST_STATUS  = 7'h04;
   localparam logic [6:0] REG_SLOT_STATUS  = 7'h05;
+  localparam logic [6:0] REG_LANE_STATUS  = 7'h06;
   localparam logic [6:0] REG_LANE_ERRORS  = 7'h08;
   localparam logic [6:0] REG_LANE_ERASURES = 7'h0C;
   localparam logic [6:0] REG_LANE_DROPS   = 7'h10;
   localparam logic [6:0] REG_EMPTY_SLOTS  = 7'h14;
   localparam logic [6:0] REG_FRAMES       = 7'h15;
 
-  localparam logic [15:0] CHIP_ID         = 16'hB010;
+  localparam logic [15:0] CHIP_ID         = 16'hB011;
   localparam logic [15:0] TIMEOUT_RESET   = 16'h0280;
 
   // Next CRC state after one 32-bit word

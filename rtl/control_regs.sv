@@ -204,6 +204,28 @@ module control_regs
   end
 
   // --------------------------------------------------------------------------
+  // Lane status
+  // --------------------------------------------------------------------------
+
+  // Bits follow the first 12 counters: errors, erasures and drops of each
+  // lane. An event in the cycle of a clearing write keeps its bit set.
+  localparam int STATUS_BITS = 3 * LANES;
+
+  logic [STATUS_BITS-1:0] lane_status;
+  logic [STATUS_BITS-1:0] status_clear;
+
+  assign status_clear = (write_valid && write_address == REG_LANE_STATUS)
+                      ? write_value[STATUS_BITS-1:0] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_status <= '0;
+    end else begin
+      lane_status <= (lane_status & ~status_clear) | counter_event[STATUS_BITS-1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read answer
   // --------------------------------------------------------------------------
 
@@ -230,6 +252,9 @@ module control_regs
       end
       REG_SLOT_STATUS: begin
         read_value[SLOTS-1:0] = slot_busy;
+      end
+      REG_LANE_STATUS: begin
+        read_value[STATUS_BITS-1:0] = lane_status;
       end
       default: begin
         for (int index = 0; index < COUNTERS; index++) begin

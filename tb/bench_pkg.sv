@@ -17,11 +17,14 @@ package bench_pkg;
   localparam logic [6:0] ADDR_BIST_CTRL   = 7'h03;
   localparam logic [6:0] ADDR_BIST_STATUS = 7'h04;
   localparam logic [6:0] ADDR_SLOT_STATUS = 7'h05;
+  localparam logic [6:0] ADDR_LANE_STATUS = 7'h06;
   localparam logic [6:0] ADDR_ERRORS      = 7'h08;
   localparam logic [6:0] ADDR_ERASURES    = 7'h0C;
   localparam logic [6:0] ADDR_DROPS       = 7'h10;
   localparam logic [6:0] ADDR_EMPTY       = 7'h14;
   localparam logic [6:0] ADDR_FRAMES      = 7'h15;
+
+  localparam logic [15:0] CHIP_ID = 16'hB011;
 
   // Counter numbering in the model, same order as the addresses
   localparam int COUNTER_ERRORS   = 0;

@@ -492,6 +492,17 @@ module bologna_tb;
     end
   endtask
 
+  task automatic read_lane_status(output logic [15:0] value);
+    logic [15:0] want;
+    logic [15:0] known;
+    realtime edge8;
+    reg_read(ADDR_LANE_STATUS, value, edge8);
+    u_model.lane_status(edge8, edge8 + 10 * core_period, want, known);
+    if (((value ^ want) & known) != 0) begin
+      fail($sformatf("LANE_STATUS read %04h, expected %04h (known bits %04h)", value, want, known));
+    end
+  endtask
+
   // ==========================================================================
   // Helpers: resets
   // ==========================================================================
@@ -525,7 +536,7 @@ module bologna_tb;
     u_host.idle_required = 0;
     reg_write(ADDR_TIMEOUT, timeout_value);
     check_reg(ADDR_TIMEOUT, timeout_value, "TIMEOUT");
-    check_reg(ADDR_ID, 16'hB010, "ID");
+    check_reg(ADDR_ID, CHIP_ID, "ID");
     check_reg(ADDR_CTRL, 16'h000F, "CTRL");
     wait_edges(4);
   endtask

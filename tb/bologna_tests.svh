@@ -496,7 +496,7 @@ task automatic test_registers();
   check_reg(ADDR_BIST_CTRL, 16'h0000, "BIST_CTRL");
   check_reg(ADDR_BIST_STATUS, 16'h0000, "BIST_STATUS");
   check_reg(ADDR_SLOT_STATUS, 16'h0000, "SLOT_STATUS");
-  check_reg(7'h06, 16'h0000, "address 0x06");
+  expect_lane_status(16'h0000, "after reset");
   check_reg(7'h07, 16'h0000, "address 0x07");
   check_reg(7'h16, 16'h0000, "address 0x16");
   check_reg(7'h7F, 16'h0000, "address 0x7F");
@@ -507,13 +507,16 @@ task automatic test_registers();
   reg_write(ADDR_ID, 16'h1234);
   reg_write(ADDR_SLOT_STATUS, 16'h000F);
   reg_write(ADDR_BIST_STATUS, 16'h03FF);
-  reg_write(7'h06, 16'hFFFF);
   reg_write(7'h7F, 16'hFFFF);
-  check_reg(ADDR_ID, 16'hB010, "ID after a write");
+  check_reg(ADDR_ID, CHIP_ID, "ID after a write");
   check_reg(ADDR_SLOT_STATUS, 16'h0000, "SLOT_STATUS after a write");
   check_reg(ADDR_BIST_STATUS, 16'h0000, "BIST_STATUS after a write");
-  check_reg(7'h06, 16'h0000, "address 0x06 after a write");
   check_reg(7'h7F, 16'h0000, "address 0x7F after a write");
+
+  // A write to LANE_STATUS only clears flags, so ones written with no flag
+  // set read back as 0000, bits 15:12 included
+  reg_write(ADDR_LANE_STATUS, 16'hFFFF);
+  expect_lane_status(16'h0000, "after a write of FFFF with no flag set");
   reg_write(ADDR_CTRL, 16'hFFC5);
   check_reg(ADDR_CTRL, 16'h0005, "CTRL after a write of FFC5");
   reg_write(ADDR_CTRL, 16'h000F);
@@ -615,6 +618,16 @@ task automatic test_registers();
 
   check_counters();
   check_slot_status();
+
+  // Flags of the events above: errors of lanes 0 and 1, erasures of every
+  // lane, and no drop. The bad packet sent on lane 2 while it was disabled
+  // was ignored, so its error flag stays clear.
+  note("LANE_STATUS after the register test's traffic");
+  expect_lane_status(16'h00F3, "after the register test's traffic");
+  reg_write(ADDR_LANE_STATUS, 16'h0030);
+  expect_lane_status(16'h00C3, "after a write of 0030");
+  reg_write(ADDR_LANE_STATUS, 16'hFFFF);
+  expect_lane_status(16'h0000, "after a write of FFFF");
 endtask
 
 // ============================================================================
@@ -916,7 +929,7 @@ task automatic test_shift();
   u_host.idle_required = 0;
   u_host.max_words     = 4 * max_length + 4;
   reg_write(ADDR_TIMEOUT, 16'h0100);
-  check_reg(ADDR_ID, 16'hB010, "ID after shift");
+  check_reg(ADDR_ID, CHIP_ID, "ID after shift");
   chirp(16'h6000, 10, board_edge + 10, 4'hF, 2);
   chirp(16'h6001, 10, board_edge + 200, 4'b1011, 2);
   wait_quiet(2000);
@@ -1232,6 +1245,669 @@ task automatic test_protocol();
 endtask
 
 // ============================================================================
+// Lane status: flags, clears, resets and bist mode
+// ============================================================================
+function automatic string flag_name(int flag);
+  case (flag / 4)
+    0: return $sformatf("error flag of lane %0d", flag % 4);
+    1: return $sformatf("erasure flag of lane %0d", flag % 4);
+    default: return $sformatf("drop flag of lane %0d", flag % 4);
+  endcase
+endfunction
+
+// Two reads in a row, so a read that changed the flags shows
+task automatic expect_lane_status(logic [15:0] expected, string what);
+  logic [15:0] first;
+  logic [15:0] second;
+  read_lane_status(first);
+  read_lane_status(second);
+  if (first !== expected || second !== expected) begin
+    fail($sformatf("LANE_STATUS read %04h then %04h, expected %04h: %s", first, second, expected, what));
+  end
+endtask
+
+// The event of one flag alone: a bad header on its lane, a chirp without
+// its lane, or a late repeat of a chirp that its lane has passed
+task automatic flag_event(int flag, logic [15:0] sequence_value);
+  int     lane;
+  longint base;
+  lane = flag % 4;
+  base = board_edge + 10;
+  case (flag / 4)
+    0: begin
+      send(raw_packet(lane, {sequence_value, 6'b000001, 2'(lane), 8'd2}, 2), base);
+    end
+    1: begin
+      chirp(sequence_value, 2, base, 4'hF & ~(4'b0001 << lane), 1);
+    end
+    default: begin
+      chirp(sequence_value, 2, base, 4'hF, 1);
+      send(good_packet(lane, sequence_value, 2), base + 200);
+    end
+  endcase
+  wait_quiet(2000);
+endtask
+
+// ----------------------------------------------------------------------------
+// Clearing writes against the event of every flag
+// ----------------------------------------------------------------------------
+// A round lasts 4,237 board cycles (169.48 us, exactly 20,000 core cycles
+// and so a whole number of timeout ticks), after which both clocks are back
+// in the same phase. Each round holds one case per flag at its own board
+// edge, so the event of a case falls in the same core cycle relative to the
+// case start in every round. Each case makes one write, whose 24th edge
+// sits in the middle of a core cycle, one core cycle later per step. While
+// the core cycle of the event is searched the write loads the flag's
+// counter, and then it clears the flag in that cycle and in the next one.
+//
+// Twelve cases of 340 board cycles fit in a round. The longest, an erasure
+// case, ends its read about 190 cycles after its start, and the next case
+// is set up 120 cycles before its own start.
+localparam longint ROUND_EDGES  = 4237;
+localparam longint CASE_FIRST   = 130;
+localparam longint CASE_EDGES   = 340;
+localparam longint CASE_SETUP   = 120;
+localparam int     SWEEP_STEPS  = 128;
+localparam int     SWEEP_ROUNDS = 14;
+localparam int     STATUS_FLAGS = 12;
+localparam int     SWEEP_TICKS  = 16;
+
+typedef enum {SEARCHING, CLEAR_SAME, CLEAR_NEXT} sweep_phase;
+
+sweep_phase flag_phase     [STATUS_FLAGS];
+int         flag_low       [STATUS_FLAGS];
+int         flag_high      [STATUS_FLAGS];
+int         clears_same    [STATUS_FLAGS];
+int         clears_next    [STATUS_FLAGS];
+bit         flag_failed    [STATUS_FLAGS];
+realtime    write_offset   [STATUS_FLAGS];
+bit         step_measured  [STATUS_FLAGS][SWEEP_STEPS];
+bit         step_in_time   [STATUS_FLAGS][SWEEP_STEPS];
+
+// Start of the search window after the case start. A header word is
+// complete after eight board cycles, and an erasure comes at least
+// (TIMEOUT - 1) x 16 core cycles after the slot opens.
+function automatic realtime window_start(int flag);
+  realtime start;
+  start = 8 * board_period - 6 * core_period;
+  if (flag / 4 == 1) begin
+    start += (SWEEP_TICKS - 1) * 16 * core_period;
+  end
+  return start;
+endfunction
+
+// Event of one flag at the case start: a bad header on its lane, a chirp
+// without its lane closed by timeout, or a late repeat of a chirp framed
+// just before
+task automatic sweep_event(int flag, logic [15:0] sequence_value, longint case_start);
+  int lane;
+  lane = flag % 4;
+  case (flag / 4)
+    0: begin
+      send(raw_packet(lane, {sequence_value, 6'b100000, 2'(lane), 8'd2}, 2), case_start);
+    end
+    1: begin
+      chirp(sequence_value, 2, case_start, 4'hF & ~(4'b0001 << lane), 1);
+    end
+    default: begin
+      chirp(sequence_value, 2, case_start - 110, 4'hF, 1);
+      send(good_packet(lane, sequence_value, 2), case_start);
+    end
+  endcase
+endtask
+
+// Step of the next case of a flag. The search halves the window until two
+// neighbouring steps are both measured, the lower one acting in or before
+// the event's cycle and the upper one after it.
+function automatic int next_step(int flag);
+  int low;
+  int high;
+  low  = flag_low[flag];
+  high = flag_high[flag];
+  if (flag_phase[flag] == SEARCHING) begin
+    if (high - low > 1) begin
+      return (low + high) / 2;
+    end
+    if (!step_measured[flag][low]) begin
+      return low;
+    end
+    if (!step_measured[flag][high]) begin
+      return high;
+    end
+    if (!step_in_time[flag][low] || step_in_time[flag][high]) begin
+      fail($sformatf("%s: steps %0d and %0d do not hold the core cycle of its event", flag_name(flag), low, high));
+      flag_failed[flag] = 1;
+    end else begin
+      note($sformatf("%s: a write at step %0d acts in the core cycle of its event, at step %0d one cycle after it",
+                     flag_name(flag), low, high));
+    end
+    flag_phase[flag] = CLEAR_SAME;
+  end
+  if (flag_phase[flag] == CLEAR_SAME) begin
+    return low;
+  end
+  return high;
+endfunction
+
+task automatic sweep_case(int flag, int round, longint case_start);
+  int          step;
+  logic [6:0]  address;
+  logic [15:0] value;
+  logic [15:0] result;
+  realtime     target;
+  realtime     edge24;
+  realtime     edge8;
+  bit          in_time;
+
+  step = next_step(flag);
+  if (board_edge > case_start - CASE_SETUP) begin
+    fail($sformatf("%s: round %0d reached its case at edge %0d, late for edge %0d",
+                   flag_name(flag), round, board_edge, case_start - CASE_SETUP));
+  end
+  wait_edge(case_start - CASE_SETUP);
+  sweep_event(flag, 16'h9000 + 16'(16 * round + flag), case_start);
+  if (flag_failed[flag]) begin
+    return;
+  end
+
+  // Load of the counter while searching, else a clear of the flag alone
+  if (flag_phase[flag] == SEARCHING) begin
+    address = ADDR_ERRORS + 7'(flag);
+    value   = 16'h1000 + 16'(256 * round + 16 * flag);
+  end else begin
+    address = ADDR_LANE_STATUS;
+    value   = 16'h0001 << flag;
+  end
+  target = time_of_edge(case_start) + write_offset[flag] + step * core_period;
+  wait_time(target - write_lead_ns());
+  spi_write(address, value, 0, edge24);
+  u_model.register_write(address, value, edge24);
+  if (edge24 < target - 0.001 || edge24 > target + 0.001) begin
+    fail($sformatf("%s: write at %0.3f ns, planned at %0.3f ns", flag_name(flag), edge24, target));
+  end
+  wait_edges(20);
+
+  // A counter reads the loaded value plus one when the load acted in or
+  // before the core cycle of the event, and the loaded value after it
+  if (flag_phase[flag] == SEARCHING) begin
+    reg_read(address, result, edge8);
+    u_model.check_counter(flag, result, edge8, edge8 + 10 * core_period, counter_name(flag));
+    in_time = (result == value + 16'd1);
+    if (result != value && !in_time) begin
+      fail($sformatf("%s: loaded with %04h at step %0d, reads %04h", counter_name(flag), value, step, result));
+    end
+    step_measured[flag][step] = 1;
+    step_in_time[flag][step]  = in_time;
+    if (in_time) begin
+      flag_low[flag] = step;
+    end else begin
+      flag_high[flag] = step;
+    end
+    return;
+  end
+
+  // The flag stays set when the clear acts in the cycle of its event, and
+  // is cleared when the clear acts one cycle later
+  read_lane_status(result);
+  if (flag_phase[flag] == CLEAR_SAME) begin
+    clears_same[flag]++;
+    flag_phase[flag] = CLEAR_NEXT;
+    if (result[flag] !== 1'b1) begin
+      fail($sformatf("%s: a clear in the core cycle of its event (step %0d) leaves LANE_STATUS %04h, bit %0d must stay set",
+                     flag_name(flag), step, result, flag));
+    end else begin
+      note($sformatf("%s: a clear in the core cycle of its event leaves the flag set, LANE_STATUS %04h",
+                     flag_name(flag), result));
+    end
+  end else begin
+    clears_next[flag]++;
+    flag_phase[flag] = CLEAR_SAME;
+    if (result[flag] !== 1'b0) begin
+      fail($sformatf("%s: a clear one core cycle after its event (step %0d) leaves LANE_STATUS %04h, bit %0d must be clear",
+                     flag_name(flag), step, result, flag));
+    end else begin
+      note($sformatf("%s: a clear one core cycle after its event clears the flag, LANE_STATUS %04h",
+                     flag_name(flag), result));
+    end
+  end
+endtask
+
+task automatic collision_sweep();
+  longint  first_edge;
+  longint  case_start;
+  realtime nominal;
+  int      round;
+  bit      swept;
+
+  note("clearing writes against the event of every flag, swept in core cycles");
+  reg_write(ADDR_TIMEOUT, 16'(SWEEP_TICKS));
+  first_edge = board_edge + 200;
+  for (int flag = 0; flag < STATUS_FLAGS; flag++) begin
+    flag_phase[flag]  = SEARCHING;
+    flag_low[flag]    = 0;
+    flag_high[flag]   = SWEEP_STEPS - 1;
+    clears_same[flag] = 0;
+    clears_next[flag] = 0;
+    flag_failed[flag] = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      step_measured[flag][step] = 0;
+      step_in_time[flag][step]  = 0;
+    end
+    case_start         = first_edge + CASE_FIRST + flag * CASE_EDGES;
+    nominal            = time_of_edge(case_start) + window_start(flag);
+    write_offset[flag] = core_phase + ($floor((nominal - core_phase) / core_period) + 0.5) * core_period
+                       - time_of_edge(case_start);
+  end
+
+  // Every round runs the case of every flag, so that the chip sees the
+  // same traffic in each round
+  round = 0;
+  swept = 0;
+  while (!swept && round < SWEEP_ROUNDS) begin
+    for (int flag = 0; flag < STATUS_FLAGS; flag++) begin
+      sweep_case(flag, round, first_edge + round * ROUND_EDGES + CASE_FIRST + flag * CASE_EDGES);
+    end
+    round++;
+    swept = 1;
+    for (int flag = 0; flag < STATUS_FLAGS; flag++) begin
+      if (!flag_failed[flag] && (clears_same[flag] == 0 || clears_next[flag] == 0)) begin
+        swept = 0;
+      end
+    end
+  end
+  if (!swept) begin
+    fail($sformatf("clear sweep not finished in %0d rounds", SWEEP_ROUNDS));
+  end
+  note($sformatf("clear sweep: %0d flags in %0d rounds", STATUS_FLAGS, round));
+  wait_quiet(2000);
+  check_counters();
+endtask
+
+task automatic test_lane_status();
+  logic [15:0] expected;
+  logic [15:0] value;
+  logic [15:0] control;
+  longint      base;
+  realtime     low_time;
+  realtime     seen;
+
+  start_chip(16'h0020);
+  expect_lane_status(16'h0000, "after reset");
+
+  // --------------------------------------------------------------------------
+  // Each flag from its own event
+  // --------------------------------------------------------------------------
+  note("each flag set by its own event");
+  expected = 16'h0000;
+  for (int flag = 0; flag < 12; flag++) begin
+    flag_event(flag, 16'h8000 + 16'(flag));
+    expected[flag] = 1'b1;
+    expect_lane_status(expected, flag_name(flag));
+    check_counter(flag);
+  end
+
+  // Writes that clear nothing
+  note("writes that clear no flag");
+  reg_write(ADDR_LANE_STATUS, 16'h0000);
+  expect_lane_status(16'h0FFF, "after a write of 0000");
+  reg_write(ADDR_LANE_STATUS, 16'hF000);
+  expect_lane_status(16'h0FFF, "after a write of F000");
+  for (int counter = 0; counter < 12; counter++) begin
+    reg_write(ADDR_ERRORS + 7'(counter), 16'hFFFF);
+  end
+  reg_write(ADDR_BIST_STATUS, 16'hFFFF);
+  reg_write(ADDR_SLOT_STATUS, 16'hFFFF);
+  reg_write(7'h07, 16'hFFFF);
+  reg_write(7'h16, 16'hFFFF);
+  reg_write(7'h26, 16'hFFFF);
+  reg_write(7'h46, 16'hFFFF);
+  expect_lane_status(16'h0FFF, "after writes of FFFF to other addresses");
+
+  note("clear of some flags");
+  reg_write(ADDR_LANE_STATUS, 16'h05A5);
+  expect_lane_status(16'h0A5A, "after a write of 05A5");
+
+  // Flags cannot be set in bist mode, which only rst_n enters, so a BIST
+  // start refused in func mode is the one BIST action that meets them
+  reg_write(ADDR_BIST_CTRL, 16'h0001);
+  check_reg(ADDR_BIST_STATUS, 16'h0008, "BIST_STATUS after a refused start");
+  expect_lane_status(16'h0A5A, "after a refused BIST start");
+
+  // --------------------------------------------------------------------------
+  // Soft resets keep the flags
+  // --------------------------------------------------------------------------
+  // The reset is set while a second chirp is in progress and the frame of
+  // the first is being sent. Neither reset counts an event here.
+  reg_write(ADDR_TIMEOUT, 16'h0060);
+  for (int kind = 0; kind < 2; kind++) begin
+    control = (kind == 0) ? 16'h001F : 16'h002F;
+    note((kind == 0) ? "core soft reset in mid-traffic with flags set" : "board soft reset in mid-traffic with flags set");
+    base = board_edge + 10;
+    chirp(16'h8100 + 16'(2 * kind), 30, base, 4'hF, 2);
+    chirp(16'h8101 + 16'(2 * kind), 30, base + 300, 4'hF, 2);
+    wait_time(time_of_edge(base + 400) - write_lead_ns());
+    soft_reset_set(control);
+    expect_lane_status(16'h0A5A, "while the soft reset is held");
+    soft_reset_clear(16'h000F);
+    expect_lane_status(16'h0A5A, "in the first transfer after the soft reset");
+    wait_quiet(4000);
+    expect_lane_status(16'h0A5A, "after the soft reset");
+  end
+  check_counters();
+
+  // --------------------------------------------------------------------------
+  // rst_n clears the flags
+  // --------------------------------------------------------------------------
+  // A bad header adds the lane 0 error flag, then rst_n falls while the
+  // packets of a chirp are in progress and the frame of another is sent
+  note("rst_n in mid-traffic with flags set");
+  base = board_edge + 10;
+  send(raw_packet(0, {16'h8200, 6'b000010, 2'd0, 8'd4}, 4), base);
+  chirp(16'h8201, 30, base + 60, 4'hF, 2);
+  chirp(16'h8202, 30, base + 360, 4'hF, 2);
+  wait_edge(base + 100);
+  expect_lane_status(16'h0A5B, "with traffic before rst_n");
+  wait_edge(base + 450);
+  #(17.0);
+  if (u_host.current == null) begin
+    fail("no frame in progress when rst_n falls, the test lost its point");
+  end
+  low_time = $realtime;
+  rst_n_pin = 1'b0;
+  u_model.chip_reset(low_time);
+  u_host.reset_cut();
+  u_host.idle_required = 1;
+  wait_time(low_time + 1000.0);
+  rst_n_pin = 1'b1;
+  u_model.chip_release($realtime);
+  #(10.0);
+  u_host.idle_required = 0;
+  expect_lane_status(16'h0000, "in the first transfer after rst_n");
+  wait_quiet(3000);
+  expect_lane_status(16'h0000, "after rst_n");
+  check_counters();
+
+  // --------------------------------------------------------------------------
+  // Each flag alone, with its counter at FFFF
+  // --------------------------------------------------------------------------
+  note("each flag alone, set with its counter at FFFF and cleared alone");
+  reg_write(ADDR_TIMEOUT, 16'h0020);
+  for (int flag = 0; flag < 12; flag++) begin
+    reg_write(ADDR_ERRORS + 7'(flag), 16'hFFFF);
+    flag_event(flag, 16'h8300 + 16'(flag));
+    check_reg(ADDR_ERRORS + 7'(flag), 16'hFFFF, counter_name(flag));
+    expect_lane_status(16'h0001 << flag, flag_name(flag));
+    reg_write(ADDR_LANE_STATUS, 16'h0001 << flag);
+    read_lane_status(value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("LANE_STATUS %04h after the clear of the %s", value, flag_name(flag)));
+    end
+  end
+
+  note("clear of every flag at once");
+  flag_event(5, 16'h8310);
+  flag_event(0, 16'h8311);
+  flag_event(11, 16'h8312);
+  expect_lane_status(16'h0821, "before a write of FFFF");
+  reg_write(ADDR_LANE_STATUS, 16'hFFFF);
+  expect_lane_status(16'h0000, "after a write of FFFF");
+
+  collision_sweep();
+
+  // --------------------------------------------------------------------------
+  // Bist mode
+  // --------------------------------------------------------------------------
+  // Entering bist mode takes rst_n, which clears the flags. Bad packets on
+  // every lane and two marches must leave them clear.
+  note("bist mode: flags stay clear through two marches");
+  wait_quiet(1000);
+  rst_n_pin = 1'b0;
+  u_model.chip_reset($realtime);
+  u_host.reset_cut();
+  u_host.idle_required = 1;
+  #(100.0);
+  bist_mode_pin    = 1'b1;
+  u_host.frames_on = 0;
+  #(200.0);
+  rst_n_pin = 1'b1;
+  #(10.0);
+  u_host.idle_required = 0;
+  expect_lane_status(16'h0000, "in the first transfer after rst_n in bist mode");
+  base = board_edge + 10;
+  for (int lane = 0; lane < 4; lane++) begin
+    send(raw_packet(lane, {16'h8500, 6'b000001, 2'(lane), 8'd2}, 2), base + 2 * lane);
+  end
+  chirp(16'h8501, 2, base + 60, 4'b0111, 1);
+  wait_host_valid(1'b1, march_ns() * 1.5 + 3000.0, "BIST done after reset", seen);
+  expect_lane_status(16'h0000, "after the march that follows rst_n");
+  bist_march(16'h0000, 0, "march over SPI in the lane status run");
+  expect_lane_status(16'h0000, "after a march started over SPI");
+
+  // Back to func mode, where events set flags again
+  note("func mode after bist mode");
+  rst_n_pin = 1'b0;
+  u_model.chip_reset($realtime);
+  #(100.0);
+  bist_mode_pin    = 1'b0;
+  u_host.frames_on = 1;
+  #(100.0);
+  u_host.idle_required = 1;
+  #(100.0);
+  rst_n_pin = 1'b1;
+  u_model.chip_release($realtime);
+  #(10.0);
+  u_host.idle_required = 0;
+  expect_lane_status(16'h0000, "in the first transfer after rst_n leaving bist mode");
+  reg_write(ADDR_TIMEOUT, 16'h0020);
+  flag_event(1, 16'h8600);
+  flag_event(6, 16'h8601);
+  expect_lane_status(16'h0042, "after events in func mode");
+  check_counters();
+  check_slot_status();
+endtask
+
+// ============================================================================
+// Func mode with scan_enable high or floating
+// ============================================================================
+// The scan_enable pad has no pull, so a board may tie it high or leave it
+// floating. With test_mode at 0 the chip must behave exactly as with the
+// pin low.
+bit scan_enable_floating;
+int scan_enable_toggles;
+
+task automatic check_frames_since(int first, int expected, string what);
+  if (frames_seen - first != expected) begin
+    fail($sformatf("%0d frames left the chip %s, %0d expected", frames_seen - first, what, expected));
+  end
+endtask
+
+task automatic test_scan_enable_func();
+  longint      base;
+  longint      spacing;
+  lane_packet  packet;
+  realtime     rise_time;
+  realtime     low_time;
+  int          skew [4];
+  int          length;
+  int          first_frame;
+
+  skew[0]              = 0;
+  skew[1]              = 3;
+  skew[2]              = 1;
+  skew[3]              = 6;
+  scan_enable_floating = 0;
+  scan_enable_toggles  = 0;
+
+  // --------------------------------------------------------------------------
+  // Power-on with scan_enable tied high
+  // --------------------------------------------------------------------------
+  u_model.configure(func_core_period, board_period, board_phase, slots);
+  u_model.power_on();
+  u_model.chip_reset(0.0);
+  u_host.ready_mode = u_host.READY_HIGH;
+  u_host.max_words  = 4 * max_length + 4;
+  #(2.0);
+  scan_enable_pin = 1'b1;
+  #(58.0);
+  u_host.checking      = 1;
+  u_host.idle_required = 1;
+  #(240.0);
+  rst_n_pin = 1'b1;
+  rise_time = $realtime;
+  u_model.chip_release(rise_time);
+  #(7.0);
+  u_host.idle_required = 0;
+
+  // The core domain leaves reset two core cycles after rst_n rises, the
+  // lane captures and the host port up to three board cycles after that
+  wait_time(rise_time + 2.0 * core_period + 3.0 * board_period);
+  check_reg(ADDR_ID, CHIP_ID, "ID with scan_enable high");
+  check_reg(ADDR_CTRL, 16'h000F, "CTRL with scan_enable high");
+  reg_write(ADDR_TIMEOUT, 16'h0100);
+  check_reg(ADDR_TIMEOUT, 16'h0100, "TIMEOUT with scan_enable high");
+
+  // --------------------------------------------------------------------------
+  // Chirp 5, then full chirps with scan_enable high
+  // --------------------------------------------------------------------------
+  // Lanes 0 and 1 send the example packets of the interface specification,
+  // section 2.1, with their CRC words as printed there
+  note("chirp 5 with scan_enable high");
+  first_frame = frames_seen;
+  base = board_edge + 10;
+  packet = new(0);
+  packet.words = '{32'h0005_0001, 32'hA0A0_A0A0, 32'h9E8E_190A};
+  send(packet, base);
+  packet = new(1);
+  packet.words = '{32'h0005_0102, 32'h1234_5678, 32'h9ABC_DEF0, 32'h6FB1_1BF0};
+  send(packet, base + 1);
+  send(good_packet(2, 16'h0005, 2), base + 2);
+  send(good_packet(3, 16'h0005, 1), base + 3);
+  wait_quiet(1000);
+  check_frames_since(first_frame, 1, "for chirp 5");
+
+  // Each chirp starts after the frame of the one before is written, so no
+  // header meets the release of a slot
+  note("chirps 6 to 9 with scan_enable high, the last at the longest payload");
+  first_frame = frames_seen;
+  base    = board_edge + 10;
+  spacing = 8 * (24 + 2) + 60;
+  for (int number = 0; number < 4; number++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      length = (number == 3) ? max_length : 1 + (11 * number + 7 * lane) % 24;
+      send(good_packet(lane, 16'h0006 + 16'(number), length), base + number * spacing + skew[lane]);
+    end
+  end
+  wait_quiet(3000);
+  check_frames_since(first_frame, 4, "for chirps 6 to 9");
+
+  // Lane 2 fails its CRC and is erased at the timeout, and a second packet
+  // of lane 0 is dropped while the slot waits for lane 2
+  note("chirp 10 with a CRC error and a dropped repeat");
+  reg_write(ADDR_TIMEOUT, 16'h0020);
+  first_frame = frames_seen;
+  base = board_edge + 10;
+  chirp(16'h000A, 4, base, 4'b1011, 2);
+  packet = good_packet(2, 16'h000A, 4);
+  packet.words[2] ^= 32'h0040_0000;
+  send(packet, base + 4);
+  send(good_packet(0, 16'h000A, 4), base + 60);
+  wait_quiet(2000);
+  check_frames_since(first_frame, 1, "for chirp 10");
+  check_reg(ADDR_FRAMES, 16'd6, "FRAMES after chirps 5 to 10");
+  expect_lane_status(16'h0144, "after chirp 10");
+  reg_write(ADDR_TIMEOUT, 16'h0100);
+
+  // --------------------------------------------------------------------------
+  // scan_enable floating during traffic
+  // --------------------------------------------------------------------------
+  // The pin toggles at intervals that follow neither clock, while frames
+  // leave with random back pressure and registers are written and read.
+  // Lane 1 sends a header with the wrong lane ID before its packet of
+  // chirp 13. The chirps are spaced so that each frame has drained before
+  // the next but one is written, so no slot release waits on the host and
+  // meets a header.
+  note("chirps 11 to 14 with scan_enable toggling");
+  scan_enable_floating = 1;
+  fork
+    begin
+      while (scan_enable_floating) begin
+        #(3.0 + 0.1 * $urandom_range(470));
+        scan_enable_pin = !scan_enable_pin;
+        scan_enable_toggles++;
+      end
+    end
+  join_none
+  u_host.ready_mode    = u_host.READY_RANDOM;
+  u_host.ready_percent = 60;
+  first_frame = frames_seen;
+  base    = board_edge + 10;
+  spacing = 8 * (12 + 2) + 90;
+  for (int number = 0; number < 4; number++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (number == 2 && lane == 1) begin
+        send(raw_packet(1, {16'h000D, 6'b000000, 2'd3, 8'd2}, 2), base + number * spacing + skew[lane]);
+        send(good_packet(1, 16'h000D, 1 + (5 * number + 3 * lane) % 12), lane_free(1) + 2);
+      end else begin
+        send(good_packet(lane, 16'h000B + 16'(number), 1 + (5 * number + 3 * lane) % 12),
+             base + number * spacing + skew[lane]);
+      end
+    end
+  end
+  reg_write(ADDR_TIMEOUT, 16'h00C0);
+  check_reg(ADDR_TIMEOUT, 16'h00C0, "TIMEOUT with scan_enable toggling");
+  check_reg(ADDR_ID, CHIP_ID, "ID with scan_enable toggling");
+  check_counter(COUNTER_FRAMES);
+  check_counter(COUNTER_ERRORS + 1);
+  wait_quiet(4000);
+  scan_enable_floating = 0;
+  #(60.0);
+  scan_enable_pin   = 1'b1;
+  u_host.ready_mode = u_host.READY_HIGH;
+  note($sformatf("scan_enable toggled %0d times", scan_enable_toggles));
+  if (scan_enable_toggles < 100) begin
+    fail($sformatf("scan_enable toggled only %0d times during traffic, the test lost its point", scan_enable_toggles));
+  end
+  check_frames_since(first_frame, 4, "for chirps 11 to 14");
+
+  // --------------------------------------------------------------------------
+  // Registers after the traffic
+  // --------------------------------------------------------------------------
+  // Flags: errors of lanes 1 and 2, erasure of lane 2, drop of lane 0
+  note("registers after the traffic");
+  check_counters();
+  check_slot_status();
+  check_reg(ADDR_FRAMES, 16'd10, "FRAMES after chirps 5 to 14");
+  expect_lane_status(16'h0146, "after chirps 5 to 14");
+  reg_write(ADDR_LANE_STATUS, 16'h0FFF);
+  expect_lane_status(16'h0000, "after a write of 0FFF");
+  check_reg(ADDR_ID, CHIP_ID, "ID after the traffic");
+
+  // --------------------------------------------------------------------------
+  // rst_n with scan_enable high
+  // --------------------------------------------------------------------------
+  note("rst_n with scan_enable high, ID in the first transfer");
+  low_time = $realtime;
+  rst_n_pin = 1'b0;
+  u_model.chip_reset(low_time);
+  u_host.reset_cut();
+  u_host.idle_required = 1;
+  wait_time(low_time + 500.0);
+  rst_n_pin = 1'b1;
+  u_model.chip_release($realtime);
+  #(10.0);
+  u_host.idle_required = 0;
+  check_reg(ADDR_ID, CHIP_ID, "ID in the first transfer after rst_n");
+  first_frame = frames_seen;
+  chirp(16'h0010, 6, board_edge + 10, 4'hF, 2);
+  wait_quiet(1500);
+  check_frames_since(first_frame, 1, "for chirp 16 after rst_n");
+  check_reg(ADDR_FRAMES, 16'd1, "FRAMES after rst_n and one chirp");
+  check_counter(COUNTER_ERRORS + 2);
+  check_counter(COUNTER_DROPS);
+  expect_lane_status(16'h0000, "after rst_n");
+endtask
+
+// ============================================================================
 // Run selection
 // ============================================================================
 task automatic run_test(string name);
@@ -1265,6 +1941,12 @@ task automatic run_test(string name);
     end
     "protocol": begin
       test_protocol();
+    end
+    "lane_status": begin
+      test_lane_status();
+    end
+    "scan_enable_func": begin
+      test_scan_enable_func();
     end
     default: begin
       fail($sformatf("unknown test %s", name));

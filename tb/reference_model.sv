@@ -346,6 +346,72 @@ package reference_model_pkg;
     endfunction
 
     // ========================================================================
+    // Lane status flags
+    // ========================================================================
+    // Flag f follows the events of counter f. A clear is a write to
+    // LANE_STATUS or rst_n, and an event in its window may land on either
+    // side of it.
+    localparam int STATUS_FLAGS = 12;
+
+    typedef struct {
+      realtime     lo;
+      realtime     hi;
+      logic [11:0] mask;
+    } status_clear_entry;
+
+    status_clear_entry status_clears[$];
+
+    function void status_clear(logic [11:0] mask, realtime lo, realtime hi);
+      status_clear_entry item;
+      item.lo   = lo;
+      item.hi   = hi;
+      item.mask = mask;
+      status_clears.push_back(item);
+    endfunction
+
+    // Flags a read taken in [read_lo, read_hi] may return, with a mask of
+    // the bits that are certain
+    function void lane_status(realtime read_lo, realtime read_hi, output logic [15:0] value, output logic [15:0] known);
+      realtime clear_lo;
+      realtime clear_hi;
+      bit      surely;
+      bit      maybe;
+      advance($realtime);
+      value = '0;
+      known = '1;
+      for (int flag = 0; flag < STATUS_FLAGS; flag++) begin
+        clear_lo = -1.0;
+        clear_hi = -1.0;
+        foreach (status_clears[index]) begin
+          if (status_clears[index].mask[flag] && status_clears[index].hi < read_lo) begin
+            clear_lo = status_clears[index].lo;
+            clear_hi = status_clears[index].hi;
+          end
+        end
+        surely = 0;
+        maybe  = 0;
+        foreach (counter_log[index]) begin
+          if (counter_log[index].counter != flag || counter_log[index].is_write) begin
+            continue;
+          end
+          if (counter_log[index].certain && counter_log[index].lo > clear_hi && counter_log[index].hi < read_lo) begin
+            surely = 1;
+          end
+          if (counter_log[index].hi >= clear_lo && counter_log[index].lo <= read_hi) begin
+            maybe = 1;
+          end
+        end
+        foreach (status_clears[index]) begin
+          if (status_clears[index].mask[flag] && status_clears[index].hi >= read_lo && status_clears[index].lo <= read_hi) begin
+            surely = 0;
+          end
+        end
+        value[flag] = surely;
+        known[flag] = (surely == maybe);
+      end
+    endfunction
+
+    // ========================================================================
     // Reset of the whole model
     // ========================================================================
     function void clear_datapath(bit clear_tracker);
@@ -388,6 +454,7 @@ package reference_model_pkg;
       discarded.delete();
       slot_history.delete();
       counter_log.delete();
+      status_clears.delete();
       lane_enable   = 4'hF;
       timeout_value = 16'h0280;
       merge_hold    = 1;
@@ -423,6 +490,9 @@ package reference_model_pkg;
       hi = edge24 + 5 * core_ns;
       if (address >= ADDR_ERRORS && address <= ADDR_FRAMES) begin
         counter_write(int'(address - ADDR_ERRORS), lo, hi, int'(value));
+      end
+      if (address == ADDR_LANE_STATUS) begin
+        status_clear(value[11:0], lo, hi);
       end
       if (address == ADDR_TIMEOUT) begin
         item       = make_event(EV_TIMEOUT_VALUE, lo, hi);
@@ -478,6 +548,7 @@ package reference_model_pkg;
       for (int counter = 0; counter < COUNTERS; counter++) begin
         counter_write(counter, t, t, 0);
       end
+      status_clear('1, t, t);
       if (lane_enable_written != 4'hF) begin
         enable_change_lo.push_back(t);
         enable_change_hi.push_back(t);
