@@ -14,27 +14,35 @@ set twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 
 # -----------------------------------------------------------------------------
-# Scan enable from the pad
+# Scan enable, gated by test_mode
 # -----------------------------------------------------------------------------
 
-set scan_enable_net NULL
-foreach iterm [[[$block findBTerm scan_enable] getNet] getITerms] {
-  set pad [$iterm getInst]
-  if {[[$pad getMaster] isPad]} {
-    set scan_enable_net [[$pad findITerm p2c] getNet]
+proc pad_core_net {block port} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[[$pad getMaster] isPad]} {
+      return [[$pad findITerm p2c] getNet]
+    }
   }
+  utl::error FLW 910 "no core net behind the $port pad"
 }
-if {$scan_enable_net == "NULL"} {
-  utl::error FLW 910 "no core net behind the scan_enable pad"
-}
+
+# scan_enable must have no effect while test_mode is 0 (interface
+# specification, section 8.1), and its pad has no pull. The scan enable of
+# every scan flip-flop therefore comes from one AND gate of both pads.
+set scan_enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] u_scan_enable_gate]
+set scan_enable_net  [odb::dbNet_create $block scan_enable_shift]
+[$scan_enable_gate findITerm A] connect [pad_core_net $block test_mode]
+[$scan_enable_gate findITerm B] connect [pad_core_net $block scan_enable]
+[$scan_enable_gate findITerm X] connect $scan_enable_net
 
 # -----------------------------------------------------------------------------
 # Swap
 # -----------------------------------------------------------------------------
 
 # The scan twin has two more pins, which dbInst swapMaster refuses, so each
-# flip-flop is rebuilt under its own name with its nets. SCE goes to
-# scan_enable, and SCD stays open for the chain stitching.
+# flip-flop is rebuilt under its own name with its nets. SCE goes to the
+# gated scan enable, and SCD stays open for the chain stitching.
 set swapped 0
 set plain   {}
 foreach inst [$block getInsts] {

@@ -62,8 +62,10 @@ sdc  = ["constraints/bist.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 
+# Functional mode is test_mode at 0. scan_enable stays free, because it must
+# have no effect there.
 [[inserted]]
-hold   = { scan_enable = 0 }
+hold   = { test_mode = 0 }
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the chain ends drive the kept scan-out buffers"
 
