@@ -1,6 +1,6 @@
 # =============================================================================
 # cts_balance.tcl
-# Head drivers, group balance, test branches, early SRAMs
+# Head drivers, group balance, test branches, SRAM clocks
 # =============================================================================
 
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -25,6 +25,57 @@ proc place_near {iterm} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# -----------------------------------------------------------------------------
+# Read port clocks
+# -----------------------------------------------------------------------------
+
+# Port B of each output buffer was clocked through its read clock
+# multiplexer, the tree of the read data flip-flops, the read clock gate and
+# the gate's own tree, about 0.5 ns after those flip-flops (run 26), while
+# skew counts every clock sink of the domain. The gate is moved beside its
+# multiplexer and takes the clock from the multiplexer's output, and the
+# tree buffers left without loads are removed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set removed 0
+foreach gate [$block getInsts] {
+  if {![string match *u_read_clock_gate.u_cell [$gate getName]]} {
+    continue
+  }
+  set mux [$block findInst [string map {u_read_clock_gate u_read_clock_mux} [$gate getName]]]
+  if {$mux == "NULL"} {
+    utl::error FLW 959 "no read clock multiplexer beside [$gate getName]"
+  }
+  lassign [$mux getLocation] x y
+  $gate setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
+  set clock [$gate findITerm CLK]
+  set net   [$clock getNet]
+  $clock disconnect
+  $clock connect [[$mux findITerm X] getNet]
+
+  while {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input  [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+    incr removed
+  }
+}
+puts "cts_balance: read clock gates on their multiplexers, $removed tree buffers removed"
+estimate_parasitics -placement
 
 set head_outputs {}
 foreach inst [$block getInsts] {
@@ -322,6 +373,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port B of each output buffer reads on the board clock, behind the read
+# clock gate
+set read_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"
+          && [string match *u_read_clock_gate.u_cell [clock_branch_head $iterm]]} {
+        lappend read_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+if {[llength $macro_pins] == 0 || [llength $read_pins] == 0} {
+  utl::error FLW 952 "SRAM clock pins not found: [llength $macro_pins] core, [llength $read_pins] read"
+}
+
 # Board and SPI branches with the group whose clock each takes in test mode
 set test_branches [list \
   3 $control.u_lanes01_mux.u_cell \
@@ -434,18 +502,121 @@ foreach {k head} $test_branches {
 unset_case_analysis $mode_pins
 
 # -----------------------------------------------------------------------------
+# Functional mode: board branches around the read port clocks
+# -----------------------------------------------------------------------------
+
+# Port B of the output buffers still passes the read clock gate after the
+# read data flip-flops have branched off, and stays the latest board sink.
+# The lane branches are delayed at their functional inputs. The host port
+# and read data flip-flops share their tree with port B, so each is delayed
+# in front of its own sub-tree, which delays it in test mode as well. The
+# target below takes that in.
+set read_lead 0.15
+
+# Input pin of the tree buffer above flop_pin whose sub-tree leaves out the
+# path from the branch head to the pin other
+proc subtree_pin {flop_pin other} {
+  set shared {}
+  set iterm $other
+  while {1} {
+    set net [$iterm getNet]
+    lappend shared [$net getName]
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  set iterm [sta::sta_to_db_pin $flop_pin]
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver == "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 955 "no sub-tree of its own above [get_full_name $flop_pin]"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[lsearch -exact $shared [[$input getNet] getName]] >= 0} {
+      return [get_pins "[[$driver getInst] getName]/A"]
+    }
+    set iterm $input
+  }
+}
+
+# One sub-tree pin for all flip-flops of a branch
+proc branch_subtree_pin {pins other name} {
+  set roots {}
+  foreach pin $pins {
+    set root [get_full_name [subtree_pin $pin $other]]
+    if {[lsearch -exact $roots $root] < 0} {
+      lappend roots $root
+    }
+  }
+  if {[llength $roots] != 1} {
+    utl::error FLW 958 "the flip-flops of $name hang on [llength $roots] sub-trees"
+  }
+  return [get_pins $roots]
+}
+
+set lane_heads [list $control.u_lanes01_mux.u_cell $control.u_lanes23_mux.u_cell]
+set host_head  $control.u_host_mux.u_cell
+set read_heads {}
+foreach head [lsort [array names branch]] {
+  if {[string match *u_read_clock_mux.u_cell $head]} {
+    lappend read_heads $head
+  }
+}
+if {[llength $read_heads] != 2} {
+  utl::error FLW 956 "expected the read data flip-flops of two output buffers, found [llength $read_heads]"
+}
+
+set_case_analysis 0 $mode_pins
+set board_target [expr {[branch_mean $read_pins] - $read_lead}]
+foreach head [concat $lane_heads [list $host_head] $read_heads] {
+  set board_target [expr {max($board_target, [branch_mean $branch($head)])}]
+}
+
+set board_lines {}
+foreach head $lane_heads {
+  set pins   $branch($head)
+  set before [branch_mean $pins]
+  set cells  [add_delay [get_pins $head/A0] $board_target $pins [string range [lindex [split $head .] end-1] 2 end]_board]
+  lappend board_lines [list [lindex [split $head .] end-1] $before [branch_mean $pins] $cells]
+}
+
+set read_mux [$block findInst [string map {[ \\[ ] \\]} [lindex $read_heads 0]]]
+set pins   $branch($host_head)
+set before [branch_mean $pins]
+set cells  [add_delay [branch_subtree_pin $pins [$read_mux findITerm A0] "the host port"] $board_target $pins host_board]
+lappend board_lines [list "host port" $before [branch_mean $pins] $cells]
+
+set index 0
+foreach head $read_heads {
+  set gate [$block findInst [string map {u_read_clock_mux u_read_clock_gate [ \\[ ] \\]} $head]]
+  if {$gate == "NULL"} {
+    utl::error FLW 957 "no read clock gate beside $head"
+  }
+  set pins   $branch($head)
+  set before [branch_mean $pins]
+  set cells  [add_delay [branch_subtree_pin $pins [$gate findITerm CLK] "read data $index"] $board_target $pins read$index]
+  lappend board_lines [list "read data $index" $before [branch_mean $pins] $cells]
+  incr index
+}
+lappend board_lines [list "read port clock pins" [branch_mean $read_pins] [branch_mean $read_pins] 0]
+unset_case_analysis $mode_pins
+
+# -----------------------------------------------------------------------------
 # Target
 # -----------------------------------------------------------------------------
 
 # Every core flip-flop and, in test mode, every board and SPI flip-flop of a
-# group are brought to one arrival: the latest group in functional mode, the
-# latest branch in test mode, or macro_lead after the SRAM clock pins,
-# whichever is latest. The SRAM read then gets macro_lead more of the period
-# and the SRAM inputs as much hold margin.
-set macro_lead 0.8
+# group are brought to one arrival: the latest group in functional mode or
+# the latest branch in test mode. The SRAM clock pins are brought to
+# macro_lead ahead of it, which gives their inputs some hold margin while
+# they stay within the spread of the flip-flops, since skew counts every
+# clock sink of the domain.
+set macro_lead 0.2
 
 set_case_analysis 0 $mode_pins
-set target [expr {[branch_mean $macro_pins] + $macro_lead}]
+set target 0.0
 foreach k {0 1 2 3} {
   set target [expr {max($target, [branch_mean $branch($control.u_group_gate$k.u_cell)])}]
 }
@@ -487,6 +658,10 @@ set macro_target [expr {$target - $macro_lead}]
 set before [branch_mean $macro_pins]
 set cells  [add_delay [get_pins $control.u_macro_gate.u_cell/CLK] $macro_target $macro_pins macro]
 puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "SRAM clock pins" func $before [branch_mean $macro_pins] $macro_target $cells]
+foreach line $board_lines {
+  lassign $line name before after cells
+  puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" $name func $before $after $board_target $cells]
+}
 
 unset_case_analysis $mode_pins
 
