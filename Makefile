@@ -9,9 +9,6 @@ SIGNOFF := signoff run $(CONFIG)
 OUT     := build/signoff
 
 include flow/flow.mk
-include eco/eco.mk
-include eco/eco2.mk
-include eco/eco2_checks.mk
 include flow/antenna.mk
 
 .PHONY: all ci bench mutants coverage early model tracker-unit signoff clean
@@ -24,7 +21,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early \
-    eco-mutants eco-chains-release eco-chains-release-cases eco2-mutants eco2-chains-release antenna-strict-cases
+    antenna-strict-cases
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench
@@ -136,42 +133,33 @@ top-layer-cases:
 
 .PHONY: signoff-run signoff-shift-power signoff-capture-power signoff-bist-power
 
-# Every step runs, and the target fails if any of them failed. Once release
-# 1.0 is rebuilt, its checks and sign-off run beside the layout and the
-# checks of release 1.1, and release 1.2's line follows release 1.1's, each
-# line of steps with a log of its own. A patch's steps are skipped when its
-# layout fails. Release 1.2 waits for release 1.1's whole line, because both
-# lines would otherwise run release 1.1's plan at once.
-RELEASE_STEPS = floorplan-check floorplan-check-cases chain-check chain-check-cases \
+# Every step runs, and the target fails if any of them failed. Once the
+# layout is built, two lines of steps run side by side, each with a log of
+# its own: the own checks, sign-off and power variants in one, the strict
+# antenna deck and the hand-off views in the other.
+CHECK_STEPS   = floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
                 top-layer top-layer-cases signoff-run signoff-shift-power \
-                signoff-capture-power signoff-bist-power handoff-1.0 handoff-1.0-check
-PATCH_STEPS   = eco-layout $(ECO_STEPS) eco-antenna-strict handoff-1.1 handoff-1.1-check handoff-1.1-check-cases
-SPARE_STEPS   = eco2-layout $(ECO2_STEPS) antenna-strict-cases handoff handoff-check handoff-check-cases
-SIGNOFF_LINES = release-1.0 release-1.1 release-1.2
+                signoff-capture-power signoff-bist-power
+VIEW_STEPS    = antenna-strict antenna-strict-cases handoff handoff-check handoff-check-cases
+SIGNOFF_LINES = checks views
 
-# $(1) name of the line, $(2) its steps, $(3) the layout step whose failure
-# skips the rest, $(4) make options of the line
+# $(1) name of the line, $(2) its steps
 define signoff-line
 	failed=""; \
 	for step in $(2); do \
-	  case "$$failed $$step" in *$(3)*eco*|*$(3)*handoff*) \
-	    echo "== $$step skipped, the patch has no layout"; failed="$$failed $$step"; continue;; esac; \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $(4) $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done > build/signoff-$(1).log 2>&1; \
 	echo "$$failed" > build/signoff-$(1).failed
 endef
 
 signoff: gds
 	@rm -f $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed)
-	@echo "make signoff: the steps of each release in build/signoff-release-1.N.log"
-	@{ $(call signoff-line,release-1.0,$(RELEASE_STEPS),none,); } & \
-	{ $(call signoff-line,release-1.1,$(PATCH_STEPS),eco-layout,); \
-	  if grep -qw eco-layout build/signoff-release-1.1.failed; then \
-	    echo " eco2-layout" > build/signoff-release-1.2.failed; \
-	  else $(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout); fi; } & \
+	@echo "make signoff: the steps in build/signoff-checks.log and build/signoff-views.log"
+	@{ $(call signoff-line,checks,$(CHECK_STEPS)); } & \
+	{ $(call signoff-line,views,$(VIEW_STEPS)); } & \
 	wait
 	@failed="$$(cat $(foreach line,$(SIGNOFF_LINES),build/signoff-$(line).failed) 2>/dev/null | tr '\n' ' ')"; \
 	for line in $(SIGNOFF_LINES); do \
@@ -179,16 +167,6 @@ signoff: gds
 	done; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
-
-# Release 1.2's line alone, after release 1.1's layout, as make signoff
-# runs it once release 1.1's line has ended
-signoff-1.2: gds
-	@$(MAKE) --no-print-directory eco-layout > build/signoff-release-1.2-base.log 2>&1 \
-	  || { echo "make signoff-1.2: release 1.1's layout failed"; exit 1; }
-	@$(call signoff-line,release-1.2,$(SPARE_STEPS),eco2-layout,-o eco-layout)
-	@failed="$$(cat build/signoff-release-1.2.failed)"; \
-	if [ -n "$$(echo $$failed)" ]; then echo "make signoff-1.2: failed: $$failed"; exit 1; fi; \
-	echo "make signoff-1.2: every step passed"
 
 signoff-run: gds
 	$(SIGNOFF) --out $(OUT)/bologna
@@ -216,15 +194,10 @@ signoff-bist-power: gds
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check handoff-check-cases handoff-1.0-check
-.PHONY: handoff-1.1-check handoff-1.1-check-cases
+.PHONY: handoff handoff-views handoff-check handoff-check-cases
 
-# make handoff builds the views of release 1.2, the last release, from the
-# spares' layout with the spare table; make handoff-1.1 and make
-# handoff-1.0 those of the earlier releases
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= $(ECO2_RESULTS)
-HANDOFF_SPARES  ?= eco/bologna-$(ECO2_NAME).spares
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 
 # Settings of flow/config.mk by name, such as print-SLOW_LIB_FILES
 HANDOFF_SETTING = $(MAKE) -s --no-print-directory -f flow/config.mk \
@@ -237,14 +210,8 @@ handoff-model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$($(HANDOFF_SETTING) print-$(
                 HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_LIBERTY=$(HANDOFF_DIR)/lib/bologna_$(1).lib \
                 openroad -no_splash -exit scripts/handoff_timing.tcl
 
-handoff: eco2-layout
+handoff: gds
 	$(MAKE) --no-print-directory handoff-views
-
-handoff-1.1: eco-layout
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
-
-handoff-1.0: gds
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
 
 # The SPEF of each RC corner of sign-off is the nominal extraction, its
 # capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast
@@ -271,23 +238,13 @@ handoff-views:
 	  --output $(HANDOFF_DIR)/bologna_pinout.csv
 	openroad -python -exit scripts/chain_defs.py --database $(HANDOFF_RESULTS)/6_final.odb \
 	  --output $(HANDOFF_DIR)/bologna.chains
-	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/bologna.spares)
 
-HANDOFF_CASES ?= tests/cases/handoff/*.py $(if $(HANDOFF_SPARES),tests/cases/handoff_spares/*.py)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) $(if $(HANDOFF_SPARES),--spares)
+HANDOFF_CASES ?= tests/cases/handoff/*.py
+HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR)
 
 # The check reads what make handoff left, and fails where a view is missing
 handoff-check:
 	$(HANDOFF_CHECK)
-
-handoff-1.0-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.0 HANDOFF_SPARES=
-
-handoff-1.1-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
-
-handoff-1.1-check-cases:
-	$(MAKE) --no-print-directory handoff-check-cases HANDOFF_DIR=build/handoff-1.1 HANDOFF_SPARES=
 
 # Each bad view must make the check fail with its own message
 handoff-check-cases:

@@ -335,8 +335,8 @@ the RTL or the floorplan rather than by repair.
        logic between
    * - SRAM inputs, hold
      - 0.8 to 1.4 ns after the macro clock edge
-     - The macro clock pins are taken from the tree about 0.8 ns ahead of the
-       flip-flops, which also widens the read path
+     - The macro clock pins are taken from the tree 0.2 ns ahead of the
+       flip-flops, within their spread, and hold repair delays the rest
    * - CRC-32 of one word
      - about 6 XOR levels
      - One register stage per word, the verdict compared in the cycle of the
@@ -398,9 +398,11 @@ must be about 3.8 ns. The delay cells are sized for the worse of the two.
 
 The board clock insertion delay must stay under 3.5 ns from its pad. The tree
 is built to 2.5 ns, so that input hold closes with few delay cells, and the
-port registers are placed at the pads. Skew is held under 0.6 ns among the
-flip-flops of each domain. The macro clock pins are early by design (section
-5.1) and are reported apart from the skew.
+port registers are placed at the pads. Skew is held under 0.6 ns among all
+clock sinks of each domain, flip-flops and SRAM clock pins alike. Port B of
+each output buffer is clocked through the read clock gate, several stages
+after the read data flip-flops of the same clock, so the other board branches
+and those flip-flops are delayed until port B arrives 0.15 ns after them.
 
 5.4 Flow constraints
 --------------------
@@ -700,7 +702,9 @@ synchronizer.
 
 Scan is inserted and stitched by the project's own scripts on the database.
 The flow swaps the flip-flops for their scan twins after the floorplan and
-ties their scan enable to the ``scan_enable`` pad. After global placement,
+drives their scan enable from one AND gate of the ``test_mode`` and
+``scan_enable`` pads (``u_scan_enable_gate``), so that ``scan_enable`` has no
+effect while ``test_mode`` is 0. After global placement,
 once the groups are balanced, ``flow/scan_stitch.tcl`` orders each group
 along a Hilbert curve over the core and cuts it into one run per chain, each
 run going to the chain that ends nearest to it. A flip-flop on the falling
@@ -713,7 +717,8 @@ file and the placed database. It follows each flip-flop's clock back to its
 group gate, and checks the number of chains, lengths within one, a quarter of
 each chain in each group, the order 3, 2, 1, 0 with no forward step, no chain
 end on a synchronizer's first stage, every link wired as listed, the scan-in
-and scan-out pads, and the scan enable of every scan flip-flop from its pad.
+and scan-out pads, and that the scan enable of every scan flip-flop is the
+AND of the ``test_mode`` and ``scan_enable`` pads and of nothing else.
 The shift simulation ``scripts/shift_sim.py`` (``make shift-sim``) runs the
 netlist without delays in Verilator at the 100 MHz pad clock. It shifts three
 windows of walking ones, walking zeros and random fill through every chain,
@@ -1024,10 +1029,14 @@ each of them with its bad inputs.
    * - Hold buffer area under 8 % of standard cell area
      - ``scripts/check_hold_share.py``
    * - Board clock insertion delay and skew for each domain and each group
-       clock, at every corner, SRAM clock pins apart
+       clock, at every corner, over every clock sink (flip-flops of both
+       edges and SRAM clock pins)
      - ``scripts/check_clocks.py``
    * - Chains and groups (16 chains, lengths within one, a quarter of each
        chain in each group, order 3, 2, 1, 0)
+     - ``scripts/check_chains.py``
+   * - Scan enable of every scan flip-flop from ``test_mode`` AND
+       ``scan_enable``
      - ``scripts/check_chains.py``
    * - Scan shift simulation through every chain on the final netlist
      - ``scripts/shift_sim.py``
@@ -1039,276 +1048,20 @@ each of them with its bad inputs.
    * - No signal wire above Metal5 (stands in for the top-layer item of the
        routing check, which counts the pad pins)
      - ``scripts/check_top_layer.py``
+   * - The kit's antenna deck with a diode credited only from the metal that
+       joins it, on the final GDS
+     - ``scripts/check_antenna_strict.py``
 
 
-15 Functional ECO
-=================
+15 Earlier releases
+===================
 
-15.1 Method
------------
-
-Release 1.1 adds ``LANE_STATUS`` and changes ``ID`` (section 5.4 and 5.5
-of the interface specification) as a functional ECO on the frozen release
-1.0. The release's RTL, flow and constraints stay as they are, so ``make
-gds`` still rebuilds the release 1.0 database. The RTL and testbench change
-is a patch in ``eco/``, which ``make eco-source`` applies to a copy of the
-sources under ``build/eco1/src``. The patched copy has its own design
-description, whose paths lead into the copy, and its own sign-off
-configuration ``signoff/bologna-eco1.toml`` with the same locked limits.
-
-The patch is laid out on a copy of release 1.0's final database in the
-steps below. ``make eco-layout`` runs them and redoes them when the release
-database or an input of the patch changes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Step
-     - Work
-   * - Synthesis
-     - The patched RTL is synthesised by the frozen synthesis script
-       (``make eco-synth``), and its netlist is the reference of the
-       equivalence check.
-   * - Plan
-     - ``eco/eco_plan.py`` reads the patched netlist and the release
-       database. It copies the fan-in cones of the changed registers, up to
-       registers, pads, memories and named cells, which match by name, and
-       sweeps the gates of the old cones that nothing else reads. It places
-       each new cell at the mean of the pins it connects, makes the new
-       registers scan flip-flops, stitches them into the chains and hangs
-       their clock pins on leaf buffers of their groups. The result is a
-       list of edits and the patch's chain file.
-   * - Patch
-     - ``eco/eco_patch.tcl`` applies the edits inside an incremental global
-       route, legalises the new cells with every release cell locked, and
-       routes again only the nets whose pins changed.
-   * - Repair
-     - ``eco/eco_repair.tcl`` mends antenna violations, extracts the routed
-       patch, and repairs slew, capacitance, fanout, setup and hold against
-       that extraction, read as SPEF at each corner. Release cells stay
-       locked, and the changed nets are routed again.
-   * - Finish
-     - ``eco/eco_finish.tcl`` mends the last antenna violations, extracts
-       again and puts the fillers back. The flow's final report, GDS merge
-       and ``flow/fill.py`` follow as for the release.
-
-Only two groups of registers change. The 16 ``spi_read_data`` registers
-take the read answer, whose cone gains the new address and the new ``ID``,
-and the 12 ``lane_status`` registers are new. Synthesis may keep the other
-name of two merged registers, such as the top bits of a FIFO's binary and
-Gray counts, so the plan accepts registers named apart in pairs and stops
-if one of them feeds a cone.
-
-15.2 Scan and clocks of the new registers
------------------------------------------
-
-The 12 new flip-flops go three to each group, so that each group keeps a
-quarter of all scan flip-flops to within one. Each of the 11 chains of 204
-flip-flops takes one, and one chain of 205 takes the twelfth, so the
-lengths become 205 and 206. Within a chain a new flip-flop enters its
-group's run between two flip-flops of the same group, where the added scan
-wire is shortest, and the choice of chain and group for each flip-flop
-minimises the added scan wire plus the distance to a leaf buffer of the
-group that has fewer than eight loads. The reset and scan enable come from
-the nearest branch of their buffer trees with room for one more load.
-
-15.3 Tool limits met
---------------------
-
-The resizer's estimate from global routes stops on a net that hold repair
-has split on the release database (RSZ-0074), so changed nets are estimated
-from placement while the release's nets keep their extracted parasitics.
-Cells and nets are destroyed before the incremental global route starts,
-since the router crashed at its end on a net destroyed during it. The
-router's antenna repair crashed on the patched database in both sessions
-where it was tried, so each violating pin gets an antenna diode from the
-script, and its net is routed again. The release's fillers come back under
-their own names where no new cell needs the room, and the script fills the
-rest, since the flow's filler placement ignored fillers that were already
-in place. While ``repair_design`` runs, the release's unchanged nets are
-held, because the flow counts antenna diodes into a net's fanout and would
-buffer nets that sign-off finds within the limit. The record of the first
-such ECO is ``runs/20-eco1.rst``.
-
-
-16 Spare cells
-==============
-
-16.1 Count and mix
-------------------
-
-Release 1.2 adds spare cells to release 1.1, so that a later fix can be
-made in metal alone. Each spare is placed in a cluster with its own tie
-cells. The mix below follows the cell types of release 1.1's patch cone,
-in which NAND2 (20 %), inverters (17 %) and buffers (14 %) led, and adds
-the gates that a metal-only change most often needs to build a missing
-term: an AOI21 or OAI21 for an and-or term, a MUX2 for a select, an XOR2
-for a parity or compare bit, and one scan flip-flop for a new state bit.
-
-======================  =====  =================================
-Cell                    Count  Inputs held by
-======================  =====  =================================
-``sg13g2_sdfrbpq_1``    1      D on tie 0, others as in 16.3
-``sg13g2_mux2_1``       1      tie 2 (high)
-``sg13g2_xor2_1``       1      tie 1 (low)
-``sg13g2_a21oi_1``      1      tie 1 (low)
-``sg13g2_o21ai_1``      1      tie 1 (low)
-``sg13g2_nand2_1``      2      tie 2 (high)
-``sg13g2_nor2_1``       2      tie 0 (low)
-``sg13g2_buf_2``        1      tie 0 (low)
-``sg13g2_inv_1``        2      tie 0 (low)
-``sg13g2_tielo``        2      drives tie 0 and tie 1
-``sg13g2_tiehi``        1      drives tie 2
-======================  =====  =================================
-
-A cluster takes 185.1 um2. The 23 tied inputs load tie 0 and tie 1 with 8
-each and tie 2 with 7, within the fanout limit of 8 in the Liberty files.
-Two per cent of release 1.1's standard-cell area (453,355 um2) would allow
-48 clusters. The cover of section 16.2 takes 47, and one more for each of
-the four units where changes are most likely makes 51 clusters, 9,438.5
-um2 or 2.08 % of that area (``eco/bologna-eco2.spares``, run 22). Every cell is named
-``spare_NN_KIND_K`` (cluster, kind, index), the tie nets
-``spare_NN_tie_0`` to ``spare_NN_tie_2``, and the spare flip-flop's output
-``spare_NN_scan``. Spares, tie cells and tie nets are dont_touch, so that no
-repair takes or resizes them.
-
-16.2 Places
------------
-
-Every flip-flop of the design must have a cluster centre within 150 um.
-Centres are chosen on a 20 um grid among points where a spare flip-flop
-fits within four rows and 20 um, by a greedy cover of all 3,283 flip-flops
-at 140 um, which leaves 10 um for the cells of a cluster spreading around
-its centre. The cover takes 47 clusters. The other four go to the control
-registers, the SPI target, the slot tracker and the merge engine, each at
-the unit's flip-flop farthest from every cluster so far, because changes
-have landed there (release 1.1) or are most likely.
-
-A cluster then moves towards clock leaves and reset branches with room
-(section 16.3), by up to 150 um from its place in the cover and 40 um over
-a unit, while every flip-flop stays within 140 um of some centre. Each
-sweep gives the clusters their groups (section 16.3) and moves the
-farthest first. The farthest flip-flop lies 144.3 um from a cluster
-centre (run 23).
-
-The cells of a cluster go on free sites around the centre, the largest
-first, with one free site to each side. A site is free where only fillers
-stood. The release's wires on Metal1 and Metal2 stay where they are (section
-16.5), so a cell of up to 12 sites goes only where no such wire crosses it,
-and a wider one where none crosses a column under one of its pins.
-Otherwise the router finds no access to the new pins. Of the 532,723 free
-sites, 96,510 lie under such wires. The generated table
-``eco/bologna-eco2.spares`` lists every cluster and cell, and ``make
-eco2-spare-check`` holds the layout to it.
-
-16.3 Clock, reset and scan of the spare flip-flops
---------------------------------------------------
-
-Each spare flip-flop joins a scan group like any other, so that a metal
-change which takes it needs no clock or scan rewiring. Its CLK hangs on a
-leaf net of its group's tree with fewer than eight loads, where the leaf's
-wire passes nearest. Leaves of the board and SPI branches count with the
-group clock that they carry in test mode, so a spare there runs on the
-branch's own clock in func mode.
-
-A spare adds a pin and a new wire to its leaf, which moves the clock of
-the leaf's flip-flops by a few picoseconds, and new wires beside a net add
-to its load. Neither may touch a path with little slack, so release 1.1's
-tight paths are listed first (``eco/release-1.1-tight.txt``, from ``make
-eco2-tight``): every flip-flop and net with a setup slack under 0.25 ns at
-the slow corner or a hold slack under 0.12 ns at the fast corner, in any
-mode, read from release 1.1's sign-off parasitics. These limits leave
-about three times the largest loss that run 22 saw on such a path (31 ps
-of setup on the slot tracker, 9 ps of hold at ``lane3_frame``). The list
-holds 75 flip-flops and 342 nets. A leaf that clocks a tight flip-flop,
-or is itself tight, takes no spare, nor do the leaves of
-``eco/release-1.1-worst-flops.txt``, and no tight flip-flop sends or
-receives a spare's scan link.
-
-RESET_B comes from a reset tree of the spare's own clock domain whose
-source is a synchronizer clocked in that domain, so that the spare adds no
-reset crossing. A domain is the clock net above the leaf's buffers,
-inverters and clock gates, up to a clock multiplexer or pad. The SPI
-target's domain is reset straight from ``rst_n`` and has no such tree, so
-its leaves take no spare. The branch is one of the leaf's own flip-flops'
-where it has room and lies within 20 um of the domain's nearest branch
-with room, and that branch otherwise. SCE comes from the nearest scan
-enable branch with room. No branch that is tight takes a spare.
-
-The 51 flip-flops bring the scan flip-flops to 3,332. The chains become
-four of 209 and twelve of 208, and each group holds 833, a quarter. Every
-chain keeps a quarter of its length in each group to within one, as in
-release 1.0, which fixes how many spares of each group a chain takes.
-Groups are chosen within each group's need (12 for group 0, 13 for the
-others), so that the longer of a spare's clock and reset wires is as short
-as any choice allows, and then their sum is least. Within a group, the
-spares are matched to the chains' places in the same way by the longer of
-the two new scan links (sender to spare, spare to receiver).
-
-The leaves and reset branches with room are few, because CTS and the
-reset buffering filled most of them to the fanout limit of 8. The plan of
-this release gives the figures below (run 23).
-
-===========================  ==========  ===========  ===========
-Wire of a spare flip-flop    Median um   Longest um   Over 200 um
-===========================  ==========  ===========  ===========
-Clock leaf                   47          561          7
-Reset branch                 36          636          14
-Longer new scan link         52          335          10
-===========================  ==========  ===========  ===========
-
-The longest reset wires serve spares in the lanes, where the core
-domain's reset branches near the lanes are full or on tight paths.
-
-16.4 Use in a metal-only change
--------------------------------
-
-A change takes the nearest cluster with the cells it needs. The input pins
-of a taken gate are cut from their tie net and joined to the new signals,
-and its output is joined to its loads, all in metal and via layers. An
-unused input of a taken gate stays on its tie net. A taken spare flip-flop
-keeps its clock, reset and scan wiring; only D and, where the state bit is
-read, Q's functional loads are added. The scan chain then passes through
-the new state bit as through any other. Base layers, fill cells and the
-clock tree stay as release 1.2 leaves them.
-
-16.5 Layout method
-------------------
-
-``make eco2-layout`` places the spares on a copy of release 1.1's final
-database with every release cell locked. Only fillers make way, and the
-rest of their sites take new fillers. The nets whose pins changed (tie
-nets, the spare flip-flops' clock leaves, reset and scan enable branches,
-and the scan links) lose their wires and are routed again. Every other
-signal net keeps its wire: a scratch copy read from DEF turns each of
-those nets into a special net whose shapes the router may not move, the
-changed nets are routed there, and their new wires are copied into the
-database. The router does not know a special net's non-default rule, so
-the clock tree's wires on Metal3 to Metal5 are fenced by obstructions as
-wide as that rule's extra spacing. Every net of the clock network and
-every tight net of section 16.3 is fenced a whole track pitch wide on the
-same layers, which leaves a free track beside it. In run 22, without
-these fences, new scan links on the next track added up to 8 fF to
-tight nets of the slot tracker, which cost 31 ps of setup, and new wires
-beside the core clock's trunks added up to 6 fF to them, while the clock
-arrival at ``lane3_frame``'s capture register moved 9 ps later at the
-fast corner.
-
-Where a held wire leaves a changed net no way into a release cell's pin,
-the router cannot finish. A first pass, cut short, names the held nets
-that its remaining violations touch; those nets are released, lose their
-wires and are routed with the changed nets, and a final pass may release
-more, up to three times. A released net is a neighbour that the router
-moved, and is counted among the rerouted nets.
-
-The routed patch is then checked. Antenna violators get a diode beside
-their gate on a free site, and repair may buffer only the changed nets:
-every other net is held from it. Cells stay free while it runs, since a
-buffer put before a load needs the load's cell free, and a cell that it
-resizes gets its own master back, so that no release cell or spare
-changes. Diodes and repair cells
-are placed on free sites clear of the held wires, as the spares were, and
-their nets are routed around the held wires again, up to three rounds,
-until the check finds nothing to add. The flow's final report, GDS merge
-and ``flow/fill.py`` follow as for the earlier releases.
+Release 1.0 was laid out by this flow from the RTL without ``LANE_STATUS``.
+Release 1.1 added ``LANE_STATUS`` and ``ID`` 0xB011 as a functional ECO on
+release 1.0's routed database, and release 1.2, which was not released,
+added spare cells to release 1.1's database by a base-layer ECO. Their
+patches, plans, layout scripts and sign-off configurations stay in
+``eco/`` and ``signoff/``, and run at commit aa56368, whose plan describes
+their method in sections 15 and 16. Release 1.3 is a new layout of the
+whole chip from the RTL of release 1.1, so the flow of this plan builds it
+and the ECO scripts take no part in it.

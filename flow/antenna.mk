@@ -3,7 +3,7 @@
 # Strict antenna deck of the kit on the final GDS
 # =============================================================================
 
-ANTENNA_GDS     ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 ANTENNA_TOP     ?= bologna
 ANTENNA_WORK    ?= build/antenna-strict
 ANTENNA_ALLOW   ?=

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # -----------------------------------------------------------------------------
 
-FLOW_SYNTH_INPUTS     = $(FLOW_PROJECT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
+FLOW_SYNTH_INPUTS     = $(FLOW_WORK)/design_sources.json $(FLOW_RTL) $(FLOW_SDC) \
                         $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl)) \
                         $(FLOW_SOURCE_DIR)/constraints.sdc \
                         $(FLOW_SOURCE_DIR)/config.mk \
@@ -92,7 +92,12 @@ endef
 .PHONY: synth floorplan place cts grt route eco final gds
 .PHONY: floorplan-check floorplan-check-cases place-images timing-report layout-image
 
+# Synthesis reads only the top, files and include folders of design.json,
+# so a change of its bench runs must not rebuild the layout
 synth:
+	@mkdir -p $(FLOW_WORK)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc")}, sort_keys=True))' \
+	  $(FLOW_PROJECT)/design.json > $(FLOW_WORK)/design_sources.json
 	$(call flow-stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
