@@ -405,16 +405,141 @@ def pads_reached(inst, depth=6):
     return reached
 
 
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+SCAN_ENABLE_GATE = "u_scan_enable_gate"
+ENABLE_PADS = ("test_mode", "scan_enable")
+LOGIC = re.compile(r"sg13g2_(n?)(and|or)(\d)b?_\d+$")
+REGISTER = re.compile(r"sg13g2_(s?dl[hl]|dllr|s?lgcp)")
+FUNCTIONS = {0b1000: "test_mode AND scan_enable", 0b1010: "scan_enable alone", 0b1100: "test_mode alone",
+             0b0000: "constant 0", 0b1111: "constant 1", 0b1110: "test_mode OR scan_enable"}
+
+
+class Cone(Exception):
+    pass
+
+
+def pad_value(port):
+    """Truth table of a mode pad over the four combinations, bit 2 * test_mode
+    + scan_enable."""
+    return 0b1100 if port == "test_mode" else 0b1010
+
+
+def net_value(net, memo, cells, path=()):
+    """Truth table of a net over test_mode and scan_enable, with the cells of
+    its cone added to cells. Raises Cone where the cone reaches anything but
+    those two pads and the cells that evaluate."""
+    if net is None:
+        raise Cone("an open input")
+    key = net.getId()
+    if key in memo:
+        value, cone = memo[key]
+        cells |= cone
+        return value
+    if key in path:
+        raise Cone(f"a loop through {clean(net.getName())}")
+
+    out = driver(net)
+    if out is None:
+        ports = [b.getName() for b in net.getBTerms()]
+        raise Cone(f"port {ports[0]}" if ports else f"undriven net {clean(net.getName())}")
+    inst = out.getInst()
+    master = inst.getMaster()
+    name = master.getName()
+    own_cells = {inst.getName()}
+
+    port = pad_port(out)
+    logic = LOGIC.match(name)
+    if port is not None:
+        if port not in ENABLE_PADS:
+            raise Cone(f"the {port} pad")
+        own_cells = set()
+        value = pad_value(port)
+    elif master.isPad():
+        raise Cone(f"pad {clean(inst.getName())} ({name})")
+    elif is_flop(master) or REGISTER.match(name):
+        raise Cone(f"register {clean(inst.getName())} ({name})")
+    elif name.startswith("sg13g2_tie"):
+        raise Cone(f"constant {clean(inst.getName())} ({name})")
+    elif is_buffer(master) or is_inverter(master) or logic:
+        inputs = [i for i in inst.getITerms() if i.isInputSignal()]
+        values = []
+        for iterm in inputs:
+            value = net_value(iterm.getNet(), memo, own_cells, path + (key,))
+            values.append(value ^ 0b1111 if iterm.getMTerm().getName().endswith("_N") else value)
+        if logic:
+            if len(values) != int(logic.group(3)):
+                raise Cone(f"{clean(inst.getName())} ({name}) with {len(values)} inputs")
+            value = 0b1111 if logic.group(2) == "and" else 0b0000
+            for each in values:
+                value = value & each if logic.group(2) == "and" else value | each
+            if logic.group(1):
+                value ^= 0b1111
+        elif len(values) != 1:
+            raise Cone(f"{clean(inst.getName())} ({name}) with {len(values)} inputs")
+        else:
+            value = values[0] ^ (0b1111 if is_inverter(master) else 0)
+    else:
+        raise Cone(f"unknown cell {clean(inst.getName())} ({name})")
+
+    memo[key] = (value, own_cells)
+    cells |= own_cells
+    return value
+
+
+def describe(value):
+    return FUNCTIONS.get(value, f"the table {value:04b} (test_mode, scan_enable 11, 10, 01, 00)")
+
+
 def check_scan_enable(block, flops):
-    loose = []
-    for name, inst in flops.items():
+    """Every scan enable is the AND of the test_mode and scan_enable pads,
+    through the one gate that the flow puts ahead of the scan enable tree."""
+    gate = block.findInst(SCAN_ENABLE_GATE)
+    gate_name = gate.getMaster().getName() if gate else None
+    check("scan enable gate", gate is not None and re.fullmatch(r"sg13g2_and2_\d+", gate_name) is not None,
+          f"no instance {SCAN_ENABLE_GATE}" if gate is None else f"{SCAN_ENABLE_GATE} is a {gate_name}, not an AND2")
+
+    memo = {}
+    cone = set()
+    wrong = collections.defaultdict(list)
+    pins = 0
+    for name, inst in sorted(flops.items()):
         sce = inst.findITerm("SCE")
         if sce is None:
             continue
-        out, inversions = source(sce)
-        if out is None or pad_port(out) != "scan_enable" or inversions % 2:
-            loose.append(name)
-    check("scan enable from its pad", not loose, f"{len(loose)} scan flip-flops not on scan_enable: {first_few(loose)}")
+        pins += 1
+        cells = set()
+        try:
+            value = net_value(sce.getNet(), memo, cells)
+        except Cone as error:
+            wrong[("reaches", "reach", str(error))].append(name)
+            continue
+        cone |= cells
+        if value != 0b1000:
+            wrong[("follows", "follow", describe(value))].append(name)
+        elif gate is not None and gate.getName() not in cells:
+            wrong[("bypasses", "bypass", SCAN_ENABLE_GATE)].append(name)
+
+    masters = collections.Counter(block.findInst(c).getMaster().getName() for c in cone)
+    sides = []
+    for pin in ("A", "B") if gate is not None else ():
+        side = set()
+        try:
+            net_value(gate.findITerm(pin).getNet(), memo, side)
+        except Cone:
+            continue
+        sides.append(f"{len(side)} on {pin}")
+    notes.append(f"scan enable: {pins} SCE pins, cone of {len(cone)} cells "
+                 f"({', '.join(f'{k} {m}' for m, k in sorted(masters.items()))})"
+                 + (f", cells between the pads and {SCAN_ENABLE_GATE}: {' and '.join(sides)}" if sides else ""))
+
+    differ = sum(len(names) for names in wrong.values())
+    detail = "; ".join(f"{len(names)} {plural if len(names) > 1 else single} {what}, among them {first_few(names, 2)}"
+                       for (single, plural, what), names in sorted(wrong.items(), key=lambda item: -len(item[1])))
+    check("scan enable is test_mode AND scan_enable", pins > 0 and not wrong,
+          f"{differ} of {pins} SCE pins differ: {detail}" if pins else "no SCE pin found")
 
 
 # -----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ INSERTION_BUILT = 2.5
 
 FUNC_CLOCKS = ("core_clk", "board_clk", "spi_sck")
 SHIFT_CLOCKS = ("shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3")
-MODES = {"func": FUNC_CLOCKS, "shift": SHIFT_CLOCKS}
+MODES = {"func": FUNC_CLOCKS, "bist": FUNC_CLOCKS, "shift": SHIFT_CLOCKS, "capture": ("core_clk",)}
 
 # -----------------------------------------------------------------------------
 # Corners
@@ -118,12 +118,14 @@ def run_session(mode, corner, spef, arguments, edit, spoil):
 
 def read_arrivals(path, spoil=None):
     """Sinks, clock edges and pad arrivals from a session's table. A line
-    that does not parse, or a table without its end line, stops the check."""
+    that does not parse, a table without its end line, or one that lacks the
+    rows of a flip-flop or SRAM clock pin that the database has, stops the
+    check."""
     with open(require(path)) as table:
         text = table.read()
     if spoil:
         text = spoil(text)
-    data = {"sinks": [], "edges": {}, "pads": {}, "flops": None}
+    data = {"sinks": [], "edges": {}, "pads": {}, "macros": [], "flops": None, "macro pins": None}
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split("\t")
         try:
@@ -137,21 +139,32 @@ def read_arrivals(path, spoil=None):
                     if not math.isfinite(sink["late"]) or not math.isfinite(sink["early"]):
                         raise ValueError
                 data["sinks"].append(sink)
+            elif fields[0] == "macro" and len(fields) == 3:
+                data["macros"].append(fields[2].split())
             elif fields[0] == "clock" and len(fields) == 4:
                 data["edges"][fields[1]] = {"rise": float(fields[2]), "fall": float(fields[3])}
             elif fields[0] == "pad" and len(fields) == 4:
                 data["pads"][fields[1]] = float(fields[2])
-            elif fields[0] == "end" and len(fields) == 2:
+            elif fields[0] == "end" and len(fields) == 3:
                 data["flops"] = int(fields[1])
+                data["macro pins"] = int(fields[2])
             else:
                 raise ValueError
         except ValueError:
             raise ValueError(f"{path} line {number} does not parse: {line.strip()}") from None
     if data["flops"] is None:
         raise ValueError(f"{path} ends early")
+
     flops = len({s["pin"] for s in data["sinks"] if s["kind"] == "flop"})
     if flops != data["flops"]:
         raise ValueError(f"{path} lists {flops} flip-flops of {data['flops']}")
+    listed = [pin for pins in data["macros"] for pin in pins]
+    rows = {s["pin"] for s in data["sinks"] if s["kind"] == "macro"}
+    missing = [pin for pin in listed if pin not in rows]
+    if not data["macros"] or len(listed) != data["macro pins"] or missing or rows - set(listed):
+        raise ValueError(f"{path} lists {len(rows)} SRAM clock pins of {data['macro pins']} "
+                         f"on {len(data['macros'])} macros"
+                         + (f", without the rows of {', '.join(missing[:2])}" if missing else ""))
     return data
 
 
@@ -159,22 +172,57 @@ def read_arrivals(path, spoil=None):
 # Figures
 # -----------------------------------------------------------------------------
 
+KINDS = ("rising flip-flops", "falling flip-flops", "SRAM clock pins")
+
+
+def kind_of(sink):
+    if sink["kind"] == "macro":
+        return KINDS[2]
+    return KINDS[1] if sink["edge"] == "fall" else KINDS[0]
+
+
+def macro_clock(mode, pin):
+    """The clock that an SRAM clock pin takes in a mode. Port B of the output
+    buffers reads on the board clock in func and on the core clock in bist,
+    and every macro clock is gated off in shift and capture."""
+    if mode not in ("func", "bist"):
+        return None
+    if mode == "func" and ".u_output_buffer." in pin and pin.rsplit("/", 1)[-1].startswith("B_"):
+        return "board_clk"
+    return "core_clk"
+
+
 def spread(sinks):
     late = [s["late"] for s in sinks]
     early = [s["early"] for s in sinks]
+    first = min(sinks, key=lambda s: s["late"])
+    last = max(sinks, key=lambda s: s["late"])
     return {"count": len(late), "min": min(late), "mean": statistics.fmean(late), "max": max(late),
-            "skew": max(late) - min(late), "early skew": max(early) - min(early)}
+            "skew": max(late) - min(late), "early skew": max(early) - min(early),
+            "first": first, "last": last,
+            "kinds": collections.Counter(kind_of(s) for s in sinks)}
 
 
 def figures(mode, data):
-    """Latency of each sink from the source edge that clocks it, gathered
-    by clock and by branch head."""
+    """Latency of every clock sink from the source edge that clocks it,
+    gathered by clock, by kind of sink and by branch head."""
     by_clock = collections.defaultdict(list)
+    by_kind = collections.defaultdict(list)
     by_head = collections.defaultdict(list)
-    by_macro = collections.defaultdict(list)
-    found = {"unclocked": [], "other": collections.Counter(), "falling": [], "pads": data["pads"]}
+    found = {"unclocked": [], "misplaced": [], "other": collections.Counter(), "gated": 0, "pads": data["pads"]}
 
-    pins = collections.Counter(s["pin"] for s in data["sinks"] if s["kind"] == "flop")
+    clocks = collections.defaultdict(list)
+    for sink in data["sinks"]:
+        if sink["clock"] is not None:
+            clocks[sink["pin"]].append(sink["clock"])
+    for pin in sorted({s["pin"] for s in data["sinks"] if s["kind"] == "macro"}):
+        expected = macro_clock(mode, pin)
+        if clocks[pin] != ([expected] if expected else []):
+            found["misplaced"].append(f"{pin} on {' and '.join(clocks[pin]) or 'no clock'}, "
+                                      f"not {expected or 'gated off'}")
+        elif expected is None:
+            found["gated"] += 1
+
     for sink in data["sinks"]:
         clock = sink["clock"]
         if clock is None:
@@ -185,22 +233,29 @@ def figures(mode, data):
             raise ValueError(f"{mode}: clock {clock} has no waveform")
         edge = data["edges"][clock][sink["edge"]]
         latency = dict(sink, late=sink["late"] - edge, early=sink["early"] - edge)
-        if sink["kind"] == "macro":
-            by_macro[clock].append(latency)
-        elif pins[sink["pin"]] > 1:
-            if f"{sink['pin']} (more than one clock)" not in found["unclocked"]:
+        if len(clocks[sink["pin"]]) > 1:
+            if sink["kind"] == "flop" and clock == clocks[sink["pin"]][0]:
                 found["unclocked"].append(f"{sink['pin']} (more than one clock)")
         elif clock not in MODES[mode]:
-            found["other"][clock] += 1
-        elif sink["edge"] == "fall":
-            found["falling"].append(latency)
+            found["other"][(clock, kind_of(sink))] += 1
         else:
-            by_clock[clock].append(latency)
-            by_head[(clock, sink["head"])].append(latency)
+            by_clock[(clock, sink["edge"])].append(latency)
+            by_kind[(clock, kind_of(sink))].append(latency)
+            by_head[(clock, sink["head"], kind_of(sink))].append(latency)
 
-    found["clocks"] = {c: spread(by_clock[c]) if by_clock[c] else None for c in MODES[mode]}
+    # Skew is the spread of one source edge over the sinks that it clocks:
+    # the rising edge reaches the rising-edge flip-flops and the SRAM clock
+    # pins, the falling edge the falling-edge flip-flops. The two edges pass
+    # the clock pad in different times, which the kinds table shows.
+    found["clocks"] = {}
+    for clock in MODES[mode]:
+        found["clocks"][(clock, "rise")] = spread(by_clock[(clock, "rise")]) if by_clock[(clock, "rise")] else None
+        if by_clock[(clock, "fall")]:
+            found["clocks"][(clock, "fall")] = spread(by_clock[(clock, "fall")])
+    found["insertion"] = {clock: spread(by_clock[(clock, "rise")] + by_clock[(clock, "fall")])
+                          for clock in MODES[mode] if by_clock[(clock, "rise")]}
+    found["kinds"] = {key: spread(sinks) for key, sinks in by_kind.items()}
     found["heads"] = {key: spread(sinks) for key, sinks in by_head.items()}
-    found["macros"] = {clock: spread(sinks) for clock, sinks in by_macro.items()}
     return found
 
 
@@ -271,80 +326,89 @@ def verdict(ok):
     return "pass" if ok else "FAIL"
 
 
+def place(sink):
+    return f"{kind_of(sink)[:-1]} {sink['pin']} at {sink['late']:.3f}"
+
+
 if results:
     scales = ", ".join(f"{c} {CORNERS[c]['capacitance']:.2f}" for c in arguments.corners)
-    print("Rising-edge flip-flops, clock latency in ns from the source edge")
-    print("Latency includes the board driver that the constraints put on each clock pin.")
-    print("Late derate throughout; the early column gives the skew at the early derate.")
+    print("Every clock sink: rising- and falling-edge flip-flops and SRAM clock pins, judged by the")
+    print("source edge that clocks them")
+    print("Clock latency in ns from the source edge that clocks each sink, including the board")
+    print("driver that the constraints put on each clock pin. Late derate throughout. The early")
+    print("column gives the skew at the early derate.")
     print(f"Parasitics {os.path.basename(arguments.spef)}, capacitance scaled by {scales}")
     print()
-    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'flops':>6} {'min':>7} {'mean':>7} {'max':>7} "
-          f"{'skew':>7} {'early':>7} {'limit':>6}  result")
+    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'edge':<5} {'flops':>6} {'SRAM':>5} {'min':>7} {'mean':>7} "
+          f"{'max':>7} {'skew':>7} {'early':>7} {'limit':>6}  result")
     for (mode, corner), found in results.items():
-        for clock, figure in found["clocks"].items():
+        for (clock, edge), figure in found["clocks"].items():
             if figure is None:
-                failures.append(f"{mode} {corner} {clock}: no flip-flops found")
-                print(f"{mode:<6} {corner:<6} {clock:<11} {0:>6} {'':>39} {SKEW_LIMIT:>6.3f}  FAIL")
+                failures.append(f"{mode} {corner} {clock}: no clock sinks found")
+                print(f"{mode:<6} {corner:<6} {clock:<11} {edge:<5} {0:>6} {0:>5} {'':>39} {SKEW_LIMIT:>6.3f}  FAIL")
                 continue
             ok = figure["skew"] < SKEW_LIMIT
             if not ok:
-                failures.append(f"{mode} {corner} {clock} skew {figure['skew']:.3f} ns not under {SKEW_LIMIT} ns")
-            print(f"{mode:<6} {corner:<6} {clock:<11} {figure['count']:>6} {figure['min']:>7.3f} "
-                  f"{figure['mean']:>7.3f} {figure['max']:>7.3f} {figure['skew']:>7.3f} "
+                failures.append(f"{mode} {corner} {clock} skew {figure['skew']:.3f} ns not under {SKEW_LIMIT} ns "
+                                f"on the {'rising' if edge == 'rise' else 'falling'} edge, from {place(figure['first'])} to {place(figure['last'])}")
+            flops = figure["kinds"][KINDS[0]] + figure["kinds"][KINDS[1]]
+            print(f"{mode:<6} {corner:<6} {clock:<11} {edge:<5} {flops:>6} {figure['kinds'][KINDS[2]]:>5} "
+                  f"{figure['min']:>7.3f} {figure['mean']:>7.3f} {figure['max']:>7.3f} {figure['skew']:>7.3f} "
                   f"{figure['early skew']:>7.3f} {SKEW_LIMIT:>6.3f}  {verdict(ok)}")
         if found["unclocked"]:
             failures.append(f"{mode} {corner}: {len(found['unclocked'])} flip-flops without exactly one clock, "
                             f"{', '.join(found['unclocked'][:3])}")
+        if found["misplaced"]:
+            failures.append(f"{mode} {corner}: {len(found['misplaced'])} SRAM clock pins not on their clock, "
+                            f"{', '.join(found['misplaced'][:2])}")
 
     print()
-    print("Board clock insertion delay, from the board_clk pin to its flip-flops (ns)")
+    print("Sinks of each kind (ns, late). Offset is the kind's mean minus that of the rising-edge")
+    print("flip-flops of the clock.")
     print()
-    print(f"{'corner':<6} {'pad out':>8} {'min':>7} {'mean':>7} {'max':>7} {'built':>7} {'limit':>6}  result")
+    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'kind':<19} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} "
+          f"{'offset':>7}")
     for (mode, corner), found in results.items():
-        board = found["clocks"].get("board_clk")
+        for clock in MODES[mode]:
+            rising = found["kinds"].get((clock, KINDS[0]))
+            for kind in KINDS:
+                figure = found["kinds"].get((clock, kind))
+                if figure is None:
+                    continue
+                offset = figure["mean"] - rising["mean"] if rising else float("nan")
+                print(f"{mode:<6} {corner:<6} {clock:<11} {kind:<19} {figure['count']:>6} {figure['min']:>7.3f} "
+                      f"{figure['mean']:>7.3f} {figure['max']:>7.3f} {offset:>7.3f}")
+        if found["gated"]:
+            print(f"{mode:<6} {corner:<6} {'-':<11} {'SRAM, gated off':<19} {found['gated']:>6}")
+        for (clock, kind), count in sorted(found["other"].items()):
+            print(f"{mode:<6} {corner:<6} {clock:<11} {kind:<19} {count:>6}  clock not judged in this mode")
+
+    print()
+    print("Board clock insertion delay, from the board_clk pin to every sink of the clock (ns)")
+    print()
+    print(f"{'mode':<6} {'corner':<6} {'pad out':>8} {'min':>7} {'mean':>7} {'max':>7} {'built':>7} {'limit':>6}  "
+          f"result")
+    for (mode, corner), found in results.items():
+        board = found["insertion"].get("board_clk")
         if board is None:
             continue
         ok = board["max"] < INSERTION_LIMIT
         if not ok:
-            failures.append(f"func {corner} board_clk insertion {board['max']:.3f} ns not under {INSERTION_LIMIT} ns")
-        print(f"{corner:<6} {found['pads'].get('board_clk', float('nan')):>8.3f} {board['min']:>7.3f} "
+            failures.append(f"{mode} {corner} board_clk insertion {board['max']:.3f} ns not under {INSERTION_LIMIT} ns, "
+                            f"at {place(board['last'])}")
+        print(f"{mode:<6} {corner:<6} {found['pads'].get('board_clk', float('nan')):>8.3f} {board['min']:>7.3f} "
               f"{board['mean']:>7.3f} {board['max']:>7.3f} {INSERTION_BUILT:>7.3f} {INSERTION_LIMIT:>6.3f}  "
               f"{verdict(ok)}")
 
     print()
-    print("SRAM clock pins in func, apart from the skew figures (ns)")
-    print("Lead is the mean of the clock's flip-flops minus the pin's latency.")
+    print("Sinks by branch head (ns, late)")
     print()
-    print(f"{'corner':<6} {'clock':<11} {'pins':>5} {'min':>7} {'max':>7} {'lead min':>9} {'lead max':>9}")
+    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'branch head':<62} {'kind':<19} {'count':>6} {'min':>7} "
+          f"{'max':>7}")
     for (mode, corner), found in results.items():
-        for clock, figure in sorted(found["macros"].items()):
-            flops = found["clocks"].get(clock)
-            if mode == "func" and flops is not None:
-                print(f"{corner:<6} {clock:<11} {figure['count']:>5} {figure['min']:>7.3f} {figure['max']:>7.3f} "
-                      f"{flops['mean'] - figure['max']:>9.3f} {flops['mean'] - figure['min']:>9.3f}")
-
-    print()
-    print("Falling-edge flip-flops, apart from the skew figures (ns)")
-    print("Their latency counts from the falling source edge, which the clock pad passes more slowly.")
-    print("Offset is their latency minus the mean of the rising-edge flip-flops of the clock.")
-    print()
-    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'flip-flop':<50} {'latency':>8} {'offset':>7}")
-    for (mode, corner), found in results.items():
-        for sink in found["falling"]:
-            rising = found["clocks"].get(sink["clock"])
-            offset = sink["late"] - rising["mean"] if rising else float("nan")
-            print(f"{mode:<6} {corner:<6} {sink['clock']:<11} {sink['pin']:<50} {sink['late']:>8.3f} {offset:>7.3f}")
-
-    print()
-    print("Rising-edge flip-flops by branch head (ns, late)")
-    print()
-    print(f"{'mode':<6} {'corner':<6} {'clock':<11} {'branch head':<62} {'flops':>6} {'min':>7} {'max':>7}")
-    for (mode, corner), found in results.items():
-        for (clock, head), figure in sorted(found["heads"].items()):
-            print(f"{mode:<6} {corner:<6} {clock:<11} {head:<62} {figure['count']:>6} "
+        for (clock, head, kind), figure in sorted(found["heads"].items()):
+            print(f"{mode:<6} {corner:<6} {clock:<11} {head:<62} {kind:<19} {figure['count']:>6} "
                   f"{figure['min']:>7.3f} {figure['max']:>7.3f}")
-        for clock, count in sorted(found["other"].items()):
-            print(f"{mode:<6} {corner:<6} {clock:<11} {'not judged in this mode':<62} {count:>6}")
 
 print()
 for item in failures:
@@ -352,4 +416,5 @@ for item in failures:
 if failures:
     print(f"CLOCK CHECK FAIL ({len(failures)} misses)")
     sys.exit(1)
-print(f"CLOCK CHECK PASS (skew under {SKEW_LIMIT} ns for every clock, board insertion under {INSERTION_LIMIT} ns)")
+print(f"CLOCK CHECK PASS (skew under {SKEW_LIMIT} ns over every sink of every clock, "
+      f"board insertion under {INSERTION_LIMIT} ns)")

@@ -74,16 +74,29 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr flops
 }
 
-# Every connected SRAM clock pin
+# SRAM clock pins: each macro's connected clock pins on one line, then a
+# sink line for each, so that the check can tell a missing row from a pin
+# without a clock
+set macro_pins 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set pins {}
   foreach iterm [$inst getITerms] {
     set mterm [[$iterm getMTerm] getName]
-    if {[string match *_CLK $mterm] && [$iterm getNet] != "NULL"} {
-      write_sink $out macro rise [get_pins "[$inst getName]/$mterm"]
+    if {[string match *CLK $mterm] && [$iterm getNet] != "NULL"} {
+      lappend pins [get_pins "[$inst getName]/$mterm"]
     }
+  }
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+  puts $out [join [list macro [[$inst getMaster] getName] [join $names " "]] \t]
+  foreach pin $pins {
+    write_sink $out macro rise $pin
+    incr macro_pins
   }
 }
 
@@ -111,5 +124,5 @@ foreach port {core_clk board_clk spi_sck} {
   }
 }
 
-puts $out [join [list end $flops] \t]
+puts $out [join [list end $flops $macro_pins] \t]
 close $out
