@@ -335,7 +335,7 @@ the RTL or the floorplan rather than by repair.
        logic between
    * - SRAM inputs, hold
      - 0.8 to 1.4 ns after the macro clock edge
-     - The macro clock pins are taken from the tree 0.2 ns ahead of the
+     - The macro clock pins are taken from the tree 0.1 ns ahead of the
        flip-flops, within their spread, and hold repair delays the rest
    * - CRC-32 of one word
      - about 6 XOR levels
@@ -403,6 +403,9 @@ clock sinks of each domain, flip-flops and SRAM clock pins alike. Port B of
 each output buffer is clocked through the read clock gate, several stages
 after the read data flip-flops of the same clock, so the other board branches
 and those flip-flops are delayed until port B arrives 0.15 ns after them.
+In bist mode port B and the read data flip-flops take the core clock, and
+delay in front of that input of the read clock multiplexers brings them to
+the core flip-flops.
 
 5.4 Flow constraints
 --------------------

@@ -613,7 +613,7 @@ unset_case_analysis $mode_pins
 # macro_lead ahead of it, which gives their inputs some hold margin while
 # they stay within the spread of the flip-flops, since skew counts every
 # clock sink of the domain.
-set macro_lead 0.2
+set macro_lead 0.1
 
 set_case_analysis 0 $mode_pins
 set target 0.0
@@ -678,6 +678,32 @@ foreach {k head} $test_branches {
   set cells  [add_delay [get_pins $head/A1] $target $pins [string range [lindex [split $head .] end-1] 2 end]]
   puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" [lindex [split $head .] end-1] test $before [branch_mean $pins] $target $cells]
 }
+
+unset_case_analysis $mode_pins
+
+# -----------------------------------------------------------------------------
+# Bist mode: read data and port B on the core clock
+# -----------------------------------------------------------------------------
+
+# In bist mode each read clock multiplexer takes the group 0 clock, joined
+# at the group's root, so the read data flip-flops and port B arrived 0.7
+# ns ahead of the core flip-flops (run 27). Delay in front of that input
+# brings the read data flip-flops to read_lead ahead of the target, and
+# port B follows them by about read_lead.
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+set_case_analysis 1 [get_ports bist_mode]
+
+set index 0
+foreach head $read_heads {
+  set pins   $branch($head)
+  set before [branch_mean $pins]
+  set cells  [add_delay [get_pins $head/A1] [expr {$target - $read_lead}] $pins read_bist$index]
+  puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "read data $index" bist $before [branch_mean $pins] \
+    [expr {$target - $read_lead}] $cells]
+  incr index
+}
+puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "read port clock pins" bist [branch_mean $read_pins] \
+  [branch_mean $read_pins] $target 0]
 
 unset_case_analysis $mode_pins
 close $report

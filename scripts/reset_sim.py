@@ -60,12 +60,18 @@ parser.add_argument("--netlist", default=os.path.join(RESULTS, "6_final.v"))
 parser.add_argument("--work", default=os.path.join(ROOT, "build/reset-sim"))
 parser.add_argument("--case", help="test case that spoils a copy of the netlist")
 parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
-parser.add_argument("--chip-id", default="B010", help="ID register of the release, in hexadecimal")
+parser.add_argument("--chip-id", help="ID register of the release, in hexadecimal (default: CHIP_ID of the RTL)")
 arguments = parser.parse_args()
 
 start = time.time()
 verdict = False
 try:
+    if arguments.chip_id is None:
+        package = open(os.path.join(ROOT, "rtl/bologna_pkg.sv")).read()
+        match = re.search(r"CHIP_ID\s*=\s*16'h([0-9A-Fa-f]{4})\s*;", package)
+        if match is None:
+            raise ValueError("CHIP_ID not found in rtl/bologna_pkg.sv")
+        arguments.chip_id = match.group(1)
     case = runpy.run_path(arguments.case) if arguments.case else {}
     for key, value in case.get("arguments", {}).items():
         setattr(arguments, key, value)
