@@ -12,13 +12,19 @@ scheme = "synchroniser"
 from   = ["u_core.g_lane[*].u_lane_fifo.write_gray", "u_core.g_lane[*].u_lane_fifo.read_gray"]
 reason = "lane FIFO Gray pointers, one synchronizer per bit"
 
-# Synthesis merges the top bit of the binary write pointer with the equal top
-# bit of its Gray code, and the merged flip-flop keeps the binary name.
+# Synthesis merges the top bit of a binary pointer with the equal top bit
+# of its Gray code, and the merged flip-flop keeps the binary name.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.g_lane[*].u_lane_fifo.write_binary"]
 to     = ["u_core.g_lane[*].u_lane_fifo.g_write_pointer_sync[*].u_sync.stage1"]
 reason = "top bit of the lane FIFO write pointer, equal to its Gray bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_lane[*].u_lane_fifo.read_binary"]
+to     = ["u_core.g_lane[*].u_lane_fifo.g_read_pointer_sync[*].u_sync.stage1"]
+reason = "top bit of the lane FIFO read pointer, equal to its Gray bit"
 
 [[crossing]]
 scheme = "synchroniser"
