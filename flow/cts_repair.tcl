@@ -103,9 +103,38 @@ report_tns
 # or until one more delay cell (0.6 ns at the slow corner) would eat the
 # setup slack. Repair takes what is left.
 
+# One chain of delay cells in front of loads, grown from the port's hold
+# or removal slack through them. Only the paths through the chain's loads
+# count: capture's selects to the host pads stand apart, and their setup
+# slack would stop the chain before its first cell (run 18).
+proc grow_chain {port chain_loads location name report} {
+  set cells 0
+  while {1} {
+    set hold  1e9
+    set setup 1e9
+    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay min] {
+      set hold [expr {min($hold, [$path_end slack] * 1e9)}]
+    }
+    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay max] {
+      set setup [expr {min($setup, [$path_end slack] * 1e9)}]
+    }
+    if {$cells == 0} {
+      set before $hold
+    }
+    if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 0.7 || $cells >= 12} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $chain_loads \
+      -location $location -buffer_name ${name}_delay_$cells -net_name ${name}_delay_net_$cells
+    estimate_parasitics -placement
+    incr cells
+  }
+  puts $report [format "%-18s %6d %10.3f %10.3f %10.3f" $name $cells $hold $setup $before]
+}
+
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/4_input_delay.txt w]
-puts $report [format "%-12s %6s %10s %10s %10s" pin cells "hold ns" "setup ns" "before ns"]
+puts $report [format "%-18s %6s %10s %10s %10s" chain cells "hold ns" "setup ns" "before ns"]
 foreach port {scan_enable rst_n} {
   set pad_output NULL
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -169,36 +198,48 @@ foreach port {scan_enable rst_n} {
   }
   set chain_loads {}
   foreach iterm [[$pad_output getNet] getITerms] {
-    if {[$iterm isInputSignal] && [lsearch $fast_loads $iterm] < 0} {
+    if {[$iterm isInputSignal] && [lsearch $fast_loads $iterm] < 0
+        && [[$iterm getInst] getName] != "u_scan_enable_gate"} {
       lappend chain_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
 
-  # Only the paths through the chain's loads count. Capture's selects to the
-  # host pads stand apart, and their setup slack would stop the chain
-  # before its first cell (run 18).
-  set cells 0
-  while {1} {
-    set hold  1e9
-    set setup 1e9
-    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay min] {
-      set hold [expr {min($hold, [$path_end slack] * 1e9)}]
+  grow_chain $port $chain_loads $location $port $report
+
+  # The scan enable gate takes scan_enable straight from the pad, and its
+  # own chain stands behind it in front of every scan enable pin but that of
+  # the falling-edge flip-flop. Capture changes scan_enable 20 ns into its
+  # 50 ns period, and that flip-flop captures at the falling edge 5 ns
+  # later, which a chain ahead of the gate missed by 1.9 ns (run 27). Its
+  # hold is checked half a period away and needs no delay.
+  if {$port == "scan_enable"} {
+    set gate [$block findInst u_scan_enable_gate]
+    if {$gate == "NULL"} {
+      utl::error FLW 955 "no scan enable gate"
     }
-    foreach path_end [find_timing_paths -from [get_ports $port] -through $chain_loads -path_delay max] {
-      set setup [expr {min($setup, [$path_end slack] * 1e9)}]
+    set gate_net [[$gate findITerm X] getNet]
+    set falling {}
+    foreach cell [all_registers -edge_triggered -fall_clock [all_clocks] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst findITerm SCE] != "NULL"} {
+        lappend falling $inst
+      }
     }
-    if {$cells == 0} {
-      set before $hold
+    set gate_loads {}
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gate_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
     }
-    if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 0.7 || $cells >= 12} {
-      break
+    foreach inst $falling {
+      set sce [$inst findITerm SCE]
+      $sce disconnect
+      $sce connect $gate_net
     }
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $chain_loads \
-      -location $location -buffer_name ${port}_delay_$cells -net_name ${port}_delay_net_$cells
     estimate_parasitics -placement
-    incr cells
+    grow_chain $port $gate_loads [place_near [$gate findITerm X]] scan_enable_gate $report
+    puts "cts_repair: [llength $falling] falling-edge scan enable pins ahead of the gate's chain"
   }
-  puts $report [format "%-12s %6d %10.3f %10.3f %10.3f" $port $cells $hold $setup $before]
 }
 close $report
 

@@ -28,14 +28,15 @@ LIMIT_PERCENT = 8.0
 # number of its own.
 HOLD_KINDS = [
     ("hold repair",           re.compile(r"hold\d+$")),
-    ("scan_enable pad delay", re.compile(r"scan_enable_delay_\d+$")),
+    ("scan_enable pad delay", re.compile(r"scan_enable(_gate)?_delay_\d+$")),
     ("rst_n pad delay",       re.compile(r"rst_n_delay_\d+$")),
     ("scan-out delay",        re.compile(r"scan_out_delay_\d+_\d+$")),
     ("host_valid pad delay",  re.compile(r"host_valid_delay_\d+$")),
 ]
 
 # Delay cells that balance the clock branches belong to the tree
-CLOCK_DELAY = re.compile(r"(group\d|phase\d|macro|lanes01_mux|lanes23_mux|spi_mux|host_mux)_delay_\d+$")
+CLOCK_DELAY = re.compile(r"(group\d|phase\d|macro|lanes01_mux|lanes23_mux|spi_mux|host_mux|lanes01_board|lanes23_board"
+                         r"|host_board|read\d|read_bist\d)_(delay|leaf)_\d+$")
 DELAY_MASTER = re.compile(r"sg13g2_dlygate")
 
 
