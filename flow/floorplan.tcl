@@ -118,6 +118,15 @@ set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set rows    [expr {int(floor(($die_height - $core_y0 - $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites   [expr {int(ceil($core_area / $core_height / $site_width))}]
+
+# The outline is frozen at release 1.0's, whose cells gave 2,555 sites of
+# core width at the starting utilization, because the die area is a locked
+# goal. Later cells fill the same core a little further.
+set frozen_sites 2555
+if {abs($sites - $frozen_sites) > 25} {
+  utl::error FLW 901 "the cells need $sites sites of core width, far from the frozen $frozen_sites"
+}
+set sites $frozen_sites
 set core_width  [expr {$sites * $site_width}]
 
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -150,6 +159,8 @@ set lines [list \
   [format "%-28s %10.0f um2" "cell area" $cell_area] \
   [format "%-28s %10.0f um2" "macro area" $macro_area] \
   [format "%-28s %10.1f %%" "starting utilization" $::env(STARTING_UTILIZATION)] \
+  [format "%-28s %10.2f %%" "in the frozen core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] \
   [format "%-28s %10.0f um2" "core area" [expr {$core_width * $core_height}]] \
   [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height] \
   [format "%-28s %10.0f x %.0f um" "die" $die_width $die_height]]
