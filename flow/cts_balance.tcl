@@ -443,8 +443,10 @@ proc add_delay {load_pins target mean_pins name} {
 # Balancing the branch means left group 3 spread over 0.53 ns and the whole
 # core domain over 0.62 ns at the slow corner, against 0.6. Each leaf buffer
 # whose flip-flops arrive more than leaf_window ahead of the latest leaf of
-# its branch gets delay in front of it.
-set leaf_window 0.15
+# its branch gets delay in front of it. Routing spreads each group by 0.15
+# to 0.36 ns more than the placement estimates show, and group 3 most (run
+# 28), so the window is narrow.
+set leaf_window 0.08
 
 proc flatten_leaves {pins name window} {
   set block [ord::get_db_block]
@@ -645,11 +647,13 @@ foreach k {0 1 2 3} {
   puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "group $k" func $before [branch_mean $pins] $target $cells]
 }
 
-# The phase counter flip-flops hang on the root, one on each of its nets
+# The phase counter flip-flops hang on the root, one on each of its nets.
+# Delay stops up to 0.06 ns short of its target, which left them the
+# earliest core sinks (run 28), so theirs lies that much later.
 set index 0
 foreach pin $branch(u_pad_core_clk) {
   set before [branch_mean [list $pin]]
-  set cells  [add_delay [list $pin] $target [list $pin] phase$index]
+  set cells  [add_delay [list $pin] [expr {$target + 0.06}] [list $pin] phase$index]
   puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "phase counter $index" func $before [branch_mean [list $pin]] $target $cells]
   incr index
 }
@@ -688,8 +692,8 @@ unset_case_analysis $mode_pins
 # In bist mode each read clock multiplexer takes the group 0 clock, joined
 # at the group's root, so the read data flip-flops and port B arrived 0.7
 # ns ahead of the core flip-flops (run 27). Delay in front of that input
-# brings the read data flip-flops to read_lead ahead of the target, and
-# port B follows them by about read_lead.
+# brings the read data flip-flops to the target, and port B follows them by
+# about read_lead, within the spread of the core flip-flops.
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 set_case_analysis 1 [get_ports bist_mode]
 
@@ -697,9 +701,9 @@ set index 0
 foreach head $read_heads {
   set pins   $branch($head)
   set before [branch_mean $pins]
-  set cells  [add_delay [get_pins $head/A1] [expr {$target - $read_lead}] $pins read_bist$index]
+  set cells  [add_delay [get_pins $head/A1] $target $pins read_bist$index]
   puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "read data $index" bist $before [branch_mean $pins] \
-    [expr {$target - $read_lead}] $cells]
+    $target $cells]
   incr index
 }
 puts $report [format "%-40s %-5s %8.3f %8.3f %8.3f %6d" "read port clock pins" bist [branch_mean $read_pins] \
