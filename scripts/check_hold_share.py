@@ -28,7 +28,8 @@ LIMIT_PERCENT = 8.0
 # number of its own.
 HOLD_KINDS = [
     ("hold repair",           re.compile(r"hold\d+$")),
-    ("scan_enable pad delay", re.compile(r"scan_enable(_gate)?_delay_\d+$")),
+    ("scan_enable pad delay", re.compile(r"scan_enable_delay_\d+$")),
+    ("scan enable gate delay", re.compile(r"scan_enable_gate_delay_\d+$")),
     ("rst_n pad delay",       re.compile(r"rst_n_delay_\d+$")),
     ("scan-out delay",        re.compile(r"scan_out_delay_\d+_\d+$")),
     ("host_valid pad delay",  re.compile(r"host_valid_delay_\d+$")),
