@@ -270,12 +270,7 @@ foreach net [$block getNets] {
 puts "eco: round $round, $changed nets to route again"
 global_route -end_incremental
 
-# Detailed routing and antennas. The kit's strict antenna deck credits a
-# diode only from the metal that joins it, and found ratios of 207 and 213
-# on nets that this check passed (runs 27 and 28), so nets within 10 % of
-# the limit get a diode as well.
-detailed_route {*}$route_args
-repair_antennas -ratio_margin 10
+# Detailed routing and antennas
 detailed_route {*}$route_args
 set passes 0
 while {[check_antennas] && $passes < 3} {
