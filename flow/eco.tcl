@@ -85,47 +85,78 @@ proc limit_violators {block} {
   return $count
 }
 
+# A buffer made in the database beside a macro pin edge, since the
+# resizer's own insert_buffer stops here with EST-0104. It takes over the
+# given loads.
+proc buffer_beside_macro {macro pin_box input_net loads name} {
+  set box    [$macro getBBox]
+  set x      [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y      [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top    [ord::dbu_to_microns [$box yMax]]
+  set y [expr {$y - $bottom < $top - $y ? $bottom - 6.0 : $top + 6.0}]
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load_iterm $loads {
+    $load_iterm disconnect
+    $load_iterm connect $output
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
 # The last slew and capacitance violators after a round, mended by edits
-# that need no global route of their own: the driver of the net takes the
-# next drive strength of its kind, and a macro output gets a buffer beside
-# its pin for all its loads.
+# that need no global route of their own: a macro output gets a buffer
+# beside its pin for all its loads, macro inputs at the end of a long net
+# get a buffer beside their macro, and any other driver takes the next
+# drive strength of its kind.
 proc mend_limit_violators {} {
   set mended 0
+  set done_nets {}
   foreach {class pin} $::limit_pins {
     if {$class ni {slew capacitance}} {
       continue
     }
+
+    # Macro inputs over their slew limit. Upsizing the driver of such a
+    # net left the wire's own slew and moved its neighbours, which cost
+    # 14 ps of setup on the merge engine (run 30).
+    set load_iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set load_inst  [$load_iterm getInst]
+    if {$class eq "slew" && [[$load_inst getMaster] isBlock] && [$load_iterm isInputSignal]} {
+      set db_net [$load_iterm getNet]
+      if {[lsearch -exact $done_nets [$db_net getName]] >= 0} {
+        continue
+      }
+      lappend done_nets [$db_net getName]
+      set loads {}
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          lappend loads $iterm
+        }
+      }
+      buffer_beside_macro $load_inst [$load_iterm getBBox] $db_net $loads eco_limit_$mended
+      puts "eco: buffer beside [$load_inst getName] for [llength $loads] macro inputs of [$db_net getName]"
+      incr mended
+      continue
+    }
+
     set net    [get_nets -of_objects [get_pins $pin]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set cell   [get_cells -of_objects $driver]
     set inst   [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      set box   [$inst getBBox]
       set iterm [$inst findITerm [get_property $driver lib_pin_name]]
-      set pin_box [$iterm getBBox]
-      set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-      set bottom [ord::dbu_to_microns [$box yMin]]
-      set top    [ord::dbu_to_microns [$box yMax]]
-      set y [expr {$y - $bottom < $top - $y ? $bottom - 6.0 : $top + 6.0}]
-      # The buffer is made in the database, since the resizer's own
-      # insert_buffer stops here with EST-0104
-      set block  [ord::get_db_block]
-      set name   eco_limit_$mended
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-      set output [odb::dbNet_create $block eco_limit_net_$mended]
-      set loads  [get_pins -of_objects $net -filter "direction == input"]
-      foreach load $loads {
-        set load_inst  [sta::sta_to_db_inst [get_cells -of_objects $load]]
-        set load_iterm [$load_inst findITerm [get_property $load lib_pin_name]]
-        $load_iterm disconnect
-        $load_iterm connect $output
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        lappend loads [$load_inst findITerm [get_property $load lib_pin_name]]
       }
-      [$buffer findITerm A] connect [$iterm getNet]
-      [$buffer findITerm X] connect $output
-      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-      $buffer setPlacementStatus PLACED
+      buffer_beside_macro $inst [$iterm getBBox] [$iterm getNet] $loads eco_limit_$mended
       puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
       incr mended
     } elseif {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> base drive]} {
