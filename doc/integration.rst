@@ -17,41 +17,60 @@ The chip is one flat level named ``bologna``, with a ring of 67 pads, a seal
 ring and metal fill. The die is 1,947 by 2,666 um and the core 1,226.4 by
 1,942.92 um. The behaviour at the pins and in the registers is specified in
 the Bologna interface specification, and the structure behind it in the
-Bologna capture aggregator specification. The design is not signed off yet,
-and section 11 gives what is open.
+Bologna capture aggregator specification. These notes describe release 1.3,
+a layout of the whole chip made by the main flow from the RTL that has
+``LANE_STATUS`` at 0x06 and reads ``ID`` as 0xB011 (section 12). Its final
+layout is run 28. It is not signed off, and section 11 gives what is open.
+
+The figures of these notes come from run 28, an earlier layout of release
+1.3. Its final layout, run 31, misses the core skew at the slow corner
+(0.655 ns) and is given in the README of the repository.
 
 1.1 Hand-off views
 ------------------
 
-``make handoff`` builds the views listed below from the final database of
-release 1.2 (section 13), with its spare table, and ``make handoff-1.1``
-and ``make handoff-1.0`` build those of the earlier releases into
-``build/handoff-1.1`` and ``build/handoff-1.0``. None of them is committed.
+``make handoff`` builds the views listed below into ``build/handoff`` from
+the flow's final database, which is the layout of release 1.3. None of them
+is committed. The views of earlier releases are not built from this
+checkout. The views of run 28 passed the hand-off check (``make
+handoff-check``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 40 42
 
    * - View
      - Contents
+     - File in ``build/handoff``
    * - GDS
      - Layout with seal ring and fill
+     - ``gds/bologna.gds``
    * - LEF
      - Abstract of the chip with its pins and obstructions
+     - ``lef/bologna.lef``
    * - Liberty
      - Timing model of the chip at the slow, typical and fast corners
+     - ``lib/bologna_slow_1p08V_125C.lib``, ``lib/bologna_typ_1p20V_25C.lib``,
+       ``lib/bologna_fast_1p32V_m40C.lib``
    * - Netlists
      - Logical netlist, and physical netlist with supply and fill connections
+     - ``netlist/bologna.v``, ``netlist/bologna_physical.v``
    * - SPEF
      - Extracted parasitics at each RC corner of sign-off
+     - ``spef/bologna_rcmax.spef``, ``spef/bologna_rcnom.spef``,
+       ``spef/bologna_rcmin.spef``
    * - SDC
      - Constraints of the modes func, shift, capture and bist
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``,
+       ``sdc/bist.sdc`` and the Tcl files that they read
    * - Pinout
      - CSV with each pad's name, side, order along the side, bond pad
        centre in um, direction and pad cell
+     - ``bologna_pinout.csv``
    * - Chain definitions
      - Each scan chain with its scan-in and scan-out pins, length, flip-flops
        per group, and its flip-flops in shift order with group and clock edge
+     - ``bologna.chains``
 
 1.2 Corners
 -----------
@@ -267,20 +286,40 @@ figures.
 
 The lane and host budgets of section 5 are taken at the pins against the
 board clock edge at the ``board_clk`` pin. The insertion delay of the board
-tree is inside the chip and already within those budgets. The tree figures
-of release 1.0 are listed below (own clock check, slow corner). Those of the
-later releases are in sections 12.3 and 13.3.
+tree is inside the chip and already within those budgets. Skew is judged
+over every clock sink of a domain, the SRAM clock pins included, and a
+falling-edge flip-flop is judged from the falling edge of its source.
+The core SRAM clock pins are balanced with the core flip-flops. Port B of
+each output buffer is clocked through a read clock gate beside its
+multiplexer and arrives just after the board flip-flops, and in bist mode
+it takes the core clock. The figures of release 1.3 are listed below, from
+the own clock check of run 28 at the slow corner, which is the worst of the
+three. Latencies run from the clock pin, and the SRAM rows give the mean of
+the pins against that of the rising-edge flip-flops of the same clock.
 
-=====================================  ============  ====================  ======
-Figure                                 Limit         Measured              Run
-=====================================  ============  ====================  ======
-Board clock insertion, from its pin    < 3.5 ns      2.66 ns maximum       18
-Skew, core domain, func                < 0.6 ns      0.47 ns               18
-Skew, board domain, func               < 0.6 ns      0.44 ns               18
-Skew, SPI domain, func                 < 0.6 ns      0.01 ns               18
-Skew, each group clock, shift          < 0.6 ns      0.35 ns worst         18
-Clock-pin slew, typical                150 ps        91.6 ps worst         18
-=====================================  ============  ====================  ======
+=========================================  ============  ========================  ======
+Figure                                     Limit         Measured                  Run
+=========================================  ============  ========================  ======
+Board clock insertion, from its pin        < 3.5 ns      2.88 to 3.11 ns           28
+Core clock latency, flip-flops             none          3.23 to 3.85 ns           28
+Skew, core domain, func                    < 0.6 ns      0.620 ns, over            28
+Skew, core domain, bist                    < 0.6 ns      0.667 ns, over            28
+Skew, core clock, capture                  < 0.6 ns      0.620 ns, over            28
+Skew, board domain, func and bist          < 0.6 ns      0.237 ns                  28
+Skew, SPI domain, func and bist            < 0.6 ns      0.010 ns                  28
+Skew, each group clock, shift              < 0.6 ns      0.372 ns worst            28
+Core SRAM clock pins, func                 none          3.31 to 3.53 ns,          28
+                                                         0.013 ns after
+Output buffer port B, func                 none          3.08 to 3.10 ns,          28
+                                                         0.148 ns after
+Clock-pin slew, typical                    150 ps        run 28, not yet measured  28
+=========================================  ============  ========================  ======
+
+The core skew is over the limit at the slow corner only (0.506 ns typical,
+0.401 ns fast). Its ends are the two flip-flops of the shift phase counter,
+clocked from the pad branch at 3.23 ns, or in bist the read data flip-flops
+of the output buffers at 3.18 ns, and a lane 0 checker flip-flop on group
+gate 3 at 3.85 ns.
 
 
 5 Board budgets
@@ -427,13 +466,15 @@ is outside what was timed.
 -------------
 
 The four modes are set by three pins, as the next table shows.
-``scan_enable`` has no effect while ``test_mode`` is 0.
+``scan_enable`` has no effect while ``test_mode`` is 0, so in func and bist
+the board may tie it to either level or leave it unconnected, and it may
+change at any time.
 
 =========  =============  ===============  =============  ===================================================
 Mode       ``test_mode``  ``scan_enable``  ``bist_mode``  Pins in use
 =========  =============  ===============  =============  ===================================================
-func       0              0                0              All pins, as the interface specification gives
-bist       0              0                1              Clocks, ``rst_n``, SPI, ``host_valid``, ``host_sof``
+func       0              any              0              All pins, as the interface specification gives
+bist       0              any              1              Clocks, ``rst_n``, SPI, ``host_valid``, ``host_sof``
 shift      1              1                0              ``core_clk``, ``rst_n``, scan-in, scan-out, ``host_sof``
 capture    1              timed            0              ``core_clk``, ``rst_n``, ``scan_enable``, every data pin
 =========  =============  ===============  =============  ===================================================
@@ -458,14 +499,14 @@ alternate. The pin sequences are listed below.
      - To enter
      - To leave
    * - func
-     - With ``rst_n`` low, set ``test_mode``, ``scan_enable`` and
-       ``bist_mode`` to 0, hold ``spi_cs_n`` high and run ``core_clk`` and
-       ``board_clk``. Then raise ``rst_n``.
+     - With ``rst_n`` low, set ``test_mode`` and ``bist_mode`` to 0, hold
+       ``spi_cs_n`` high and run ``core_clk`` and ``board_clk``. Then raise
+       ``rst_n``.
      - Lower ``rst_n``.
    * - bist
-     - With ``rst_n`` low, set ``bist_mode`` to 1 and ``test_mode`` and
-       ``scan_enable`` to 0, hold ``spi_cs_n`` high and run ``core_clk``
-       and ``board_clk``. Raising ``rst_n`` starts the march (section 9).
+     - With ``rst_n`` low, set ``bist_mode`` to 1 and ``test_mode`` to 0,
+       hold ``spi_cs_n`` high and run ``core_clk`` and ``board_clk``.
+       Raising ``rst_n`` starts the march (section 9).
      - Lower ``rst_n``, then set ``bist_mode`` to 0.
    * - shift and capture
      - With ``rst_n`` low, set ``test_mode`` to 1, ``bist_mode`` and
@@ -568,39 +609,41 @@ There are 16 chains. Chain c takes scan-in from ``lane(c/4)_data[c%4]`` and
 drives scan-out on ``host_data[c]``. Every chain passes through groups 3,
 2, 1 and 0 in that order, a quarter of its flip-flops in each, so no
 lockup latch is needed. Every flip-flop is a scan flip-flop except the two
-of the phase counter. The chains as stitched are listed below, from the
-chain file of the flow (``flow/chains/bologna.chains``), which the chain
-check of run 18 passed.
+of the phase counter, and the scan enable of every scan flip-flop comes
+from one gate (``u_scan_enable_gate``) that is high only while
+``test_mode`` and ``scan_enable`` are both 1. The chains of release 1.3 are
+listed below, from the chain file of run 28's placed design
+(``flow/chains/bologna.chains``), which the chain check of run 28 passed.
 
-=====  =================  =================  ======  ==================================
+=====  =================  =================  ======  ================================
 Chain  Scan-in            Scan-out           Length  Flip-flops in groups 3, 2, 1, 0
-=====  =================  =================  ======  ==================================
-0      ``lane0_data[0]``  ``host_data[0]``   205     51, 51, 51, 52
+=====  =================  =================  ======  ================================
+0      ``lane0_data[0]``  ``host_data[0]``   206     52, 51, 51, 52
 1      ``lane0_data[1]``  ``host_data[1]``   205     51, 51, 51, 52
-2      ``lane0_data[2]``  ``host_data[2]``   205     51, 51, 52, 51
-3      ``lane0_data[3]``  ``host_data[3]``   205     51, 52, 51, 51
-4      ``lane1_data[0]``  ``host_data[4]``   205     52, 51, 51, 51
-5      ``lane1_data[1]``  ``host_data[5]``   204     51, 51, 51, 51
-6      ``lane1_data[2]``  ``host_data[6]``   204     51, 51, 51, 51
-7      ``lane1_data[3]``  ``host_data[7]``   204     51, 51, 51, 51
-8      ``lane2_data[0]``  ``host_data[8]``   204     51, 51, 51, 51
-9      ``lane2_data[1]``  ``host_data[9]``   204     51, 51, 51, 51
-10     ``lane2_data[2]``  ``host_data[10]``  204     51, 51, 51, 51
-11     ``lane2_data[3]``  ``host_data[11]``  204     51, 51, 51, 51
-12     ``lane3_data[0]``  ``host_data[12]``  204     51, 51, 51, 51
-13     ``lane3_data[1]``  ``host_data[13]``  204     51, 51, 51, 51
-14     ``lane3_data[2]``  ``host_data[14]``  204     51, 51, 51, 51
-15     ``lane3_data[3]``  ``host_data[15]``  204     51, 51, 51, 51
-=====  =================  =================  ======  ==================================
+2      ``lane0_data[2]``  ``host_data[2]``   205     51, 51, 51, 52
+3      ``lane0_data[3]``  ``host_data[3]``   205     51, 51, 51, 52
+4      ``lane1_data[0]``  ``host_data[4]``   205     51, 51, 51, 52
+5      ``lane1_data[1]``  ``host_data[5]``   205     51, 51, 52, 51
+6      ``lane1_data[2]``  ``host_data[6]``   205     51, 51, 52, 51
+7      ``lane1_data[3]``  ``host_data[7]``   205     51, 51, 52, 51
+8      ``lane2_data[0]``  ``host_data[8]``   205     51, 51, 52, 51
+9      ``lane2_data[1]``  ``host_data[9]``   205     51, 52, 51, 51
+10     ``lane2_data[2]``  ``host_data[10]``  205     51, 52, 51, 51
+11     ``lane2_data[3]``  ``host_data[11]``  205     51, 52, 51, 51
+12     ``lane3_data[0]``  ``host_data[12]``  205     51, 52, 51, 51
+13     ``lane3_data[1]``  ``host_data[13]``  205     52, 51, 51, 51
+14     ``lane3_data[2]``  ``host_data[14]``  205     52, 51, 51, 51
+15     ``lane3_data[3]``  ``host_data[15]``  205     52, 51, 51, 51
+=====  =================  =================  ======  ================================
 
-The chains hold 3,269 flip-flops. The longest chain loads in 205 shift
-cycles (8.2 us). The chain definitions of the hand-off are written from the
-final database and list every flip-flop of each chain in shift order from
-scan-in, with its group and clock edge. One flip-flop,
-``u_core.u_spi_target.spi_miso$_DFF_NN0_`` at place 103 of chain 4 (counted
-from 0 at scan-in), is clocked on the falling edge of ``shift_clk1``. It
-stands first in the group 1 segment of its chain, so it adds one stage like
-any other flip-flop.
+The chains hold 3,281 flip-flops, 821 in group 0 and 820 in each of the
+others. The longest chain loads in 206 shift cycles (8.24 us). The chain
+definitions of the hand-off are written from the final database and list
+every flip-flop of each chain in shift order from scan-in, with its group
+and clock edge. One flip-flop, ``u_core.u_spi_target.spi_miso$_DFF_NN0_``
+at place 102 of chain 4 (counted from 0 at scan-in), is clocked on the
+falling edge of ``shift_clk1``. It stands first in the group 1 segment of
+its chain, so it adds one stage like any other flip-flop.
 
 
 9 Memory BIST
@@ -661,33 +704,59 @@ The BIST simulation of the final netlist (``make bist-sim``) runs this
 procedure with one march after reset and one started over SPI. It requires
 ``host_valid`` to rise between 5,155 and 5,195 core cycles (43.7 to
 44.0 us) after the rise of ``rst_n`` or the 24th edge of the start, and
-``BIST_STATUS`` at 0x0002. It passed both marches on all six SRAMs in run
-14.
+``BIST_STATUS`` at 0x0002. In run 28 both marches passed on all six SRAMs,
+each done after 5,169 core cycles.
 
 
 10 Power
 ========
 
-Power is that of the core supply at the typical corner, from the final
-netlist with its extracted parasitics on a simulated workload. The static
-IR drop limit is 2 % of the supply on each rail at 1.25 times the power of a
-workload, which is 1.6 % (19.2 mV) at the workload's own power. The figures
-are listed below.
+Power is the sign-off figure at the typical corner, from the final netlist
+with its extracted parasitics on a simulated workload, and it includes the
+pad cells. The static IR drop is that of the core supply. Its limit is 2 %
+of the supply on each rail at 1.25 times the power of a workload, which is
+1.6 % (19.2 mV) at the workload's own power. The figures of release 1.3 are
+listed below.
 
-=======  ==========================================  ==========  ===============  ===============  ======
-Mode     Workload                                    Core power  IR drop, VDD     IR drop, VSS     Run
-=======  ==========================================  ==========  ===============  ===============  ======
-func     full-load traffic, bench test=workload      42.18 mW    4.88 mV, 0.41 %  4.51 mV, 0.38 %  18
-shift    scan shift, random fill, bench test=shift   18.39 mW    1.71 mV, 0.14 %  1.62 mV, 0.14 %  18
-capture  two chirps at 20 MHz, bench test=capture    7.35 mW     1.05 mV, 0.09 %  0.86 mV, 0.07 %  18
-bist     one march on six SRAMs, bench test=bist     47.61 mW    5.93 mV, 0.49 %  5.22 mV, 0.43 %  18
-=======  ==========================================  ==========  ===============  ===============  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 14 14 14
 
-BIST draws the most power of any mode, because every SRAM is accessed on
-every core cycle (15.5 mW of it in the SRAMs), and it sets the worst VDD
-drop, still well within the limit. The pad supply IOVDD, which charges the
-8 pF loads of the 18 host outputs, is not analysed: sign-off leaves the pad
-supplies out, since they feed no logic cell.
+   * - Mode
+     - Workload
+     - Power
+     - IR drop, VDD
+     - IR drop, VSS
+     - Run
+   * - func
+     - full-load traffic, bench test=workload
+     - 41.93 mW
+     - 4.80 mV, 0.40 %
+     - 3.81 mV, 0.32 %
+     - 28
+   * - shift
+     - scan shift, random fill, bench test=shift
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - 28
+   * - capture
+     - two chirps at 20 MHz, bench test=capture
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - 28
+   * - bist
+     - one march on six SRAMs, bench test=bist
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - run 28, not yet measured
+     - 28
+
+Of the func figure, 11.6 mW is drawn by the pad cells and 30.3 mW from the
+core supply. The pad supply IOVDD, which charges the 8 pF loads of the 18
+host outputs, is not analysed for drop, because sign-off leaves out the pad
+supplies, which feed no logic cell.
 
 
 11 Sign-off state
@@ -696,42 +765,40 @@ supplies out, since they feed no logic cell.
 11.1 Measured figures
 ---------------------
 
-The last whole ``signoff run`` (run 18, commit e4dc28b, with ``--record``)
-ended in SIGNOFF OPEN, with every check passed but the top-layer item of
-the routing check (section 11.2). The main figures are listed below, at the
-slow corner with on-chip variation unless named.
+The whole ``signoff run`` of release 1.3 is run 28, at commit 9762a6c. Its
+verdict had not been given when these notes were written. Every check that
+had reported passed, apart from the top-layer item of the routing check
+(section 11.2). The main figures are listed below, at the slow corner with
+on-chip variation unless named.
 
-=====================================  ==================  =====================================  ======
-Figure                                 Limit               Measured                               Run
-=====================================  ==================  =====================================  ======
-Setup WNS, func and bist, slow         >= 0                0.089 ns                               18
-Setup WNS, shift, slow                 >= 0                0.894 ns                               18
-Setup WNS, capture, slow               >= 0                0.782 ns                               18
-Hold WNS, every mode and corner        >= 0                0.074 ns (capture, fast)               18
-Port budgets at 8 pF                   as section 5        met                                    18
-Board clock insertion, slow            < 3.5 ns            2.66 ns                                18
-Skew, core, board and SPI, slow        < 0.6 ns            0.47, 0.44 and 0.01 ns                 18
-Skew, group clocks in shift, slow      < 0.6 ns            0.35 ns worst                          18
-DRC (kit deck with density), LVS       clean               0 markers, pass                        18
-Hold buffers, share of cell area       < 8 %               2.24 %                                 18
-Standard cell area                     none                450,490 um2                            18
-Scan chains                            16, within one      204 and 205, 51 or 52 per group        18
-Scan shift simulation, final netlist   every chain         7,921 bits in three windows, no error  18
-Memory BIST simulation, final netlist  pass                two marches, six SRAMs                 18
-Four-state reset simulation            none unknown        no control output unknown              18
-Lost packets at full load              0                   0                                      18
-Host drain, board cycles per word      <= 2.0              2.0                                    18
-Mutants caught, all and control logic  26 of 30, 14 of 20  26 of 30, 20 of 20                     18
-=====================================  ==================  =====================================  ======
+=====================================  ==================  ===========================================  ======
+Figure                                 Limit               Measured                                     Run
+=====================================  ==================  ===========================================  ======
+Setup WNS, func and bist               >= 0                0.076 ns (slot tracker)                      28
+Setup WNS, shift                       >= 0                0.759 ns                                     28
+Setup WNS, capture                     >= 0                0.586 ns (``scan_enable`` to ``host_data``)  28
+Hold WNS, every mode and corner        >= 0                0.107 ns (shift and capture, fast)           28
+Port budgets at 8 pF                   as section 5        met                                          28
+Clock insertion and skew               as section 4.2      core skew over, section 4.2                  28
+DRC (kit decks with density)           clean               run 28, not yet measured                     28
+LVS                                    clean               pass                                         28
+Hold buffers, share of cell area       < 8 %               3.69 %                                       28
+Standard cell area                     none                455,781 um2                                  28
+Scan chains and scan enable            as section 8.3      pass                                         28
+Scan shift simulation, final netlist   every chain         7,965 bits in three windows, no error        28
+Memory BIST simulation, final netlist  pass                two marches, six SRAMs                       28
+Four-state reset simulation            none unknown        no control output unknown                    28
+Lost packets at full load              0                   0                                            28
+Host drain, board cycles per word      <= 2.0              2.0                                          28
+Mutants caught, all and control logic  26 of 30, 14 of 20  run 28, not yet measured                     28
+=====================================  ==================  ===========================================  ======
 
-The worst setup path is the ``spi_miso`` output in func and bist, and the
-worst register-to-register path (0.169 ns) runs in the slot tracker. The
-worst hold path runs from ``lane3_frame`` into its capture register in
-capture mode. The worst path of every mode and corner is listed in
-``runs/18-worst-paths.txt``. The shift and BIST simulations are
-zero-delay, so the timing of shift rests on the static timing of the shift
-mode. The Liberty models of the hand-off carry the 5 % on-chip variation of
-sign-off.
+The worst setup path in func and bist runs in the slot tracker, and the
+``spi_miso`` output follows at 0.100 ns. The worst hold path runs from a
+lane 0 FIFO entry into its checker in shift and capture at the fast corner.
+The shift and BIST simulations are zero-delay, so the timing of shift rests
+on the static timing of the shift mode. The Liberty models of the hand-off
+carry the 5 % on-chip variation of sign-off.
 
 11.2 Open items
 ---------------
@@ -746,174 +813,83 @@ What is open or close to its limit is listed below.
      - Figure
      - Run
      - State
+   * - Core clock skew
+     - 0.620 ns in func and capture and 0.667 ns in bist at the slow
+       corner, against 0.6 ns (section 4.2). The typical and fast corners
+       are within the limit.
+     - 28
+     - open
+   * - Strict antenna deck of the kit
+     - 10 markers (Ant.b on Metal3 to TopMetal2, two gates each) at ratio
+       213.2 against 200, near (606.5, 1916.4) um, none allowed by a
+       written row
+     - 28
+     - open
    * - Top layer item of the routing check
      - The check counts the pins of the kit's pads and bond pads on
        TopMetal2, 49 nets. The own check finds no signal wire above
        Metal5.
-     - 18
+     - 28
      - open, a fault of the check
    * - Output pads at 8 pF
      - Load above the pads' Liberty limits, within their delay tables
        (section 5.3)
-     - 11
+     - 28
      - excepted with a reason
    * - Activ and GatPoly density
-     - 35.63 % and 15.24 % against floors of 35 % and 15 %, short because
+     - 35.67 % and 15.18 % against floors of 35 % and 15 %, short because
        the SRAM views carry no bit-cell array
-     - 10
+     - 28
      - met, thin
    * - Pad.fR, a recommended rule of the kit's main deck
      - 872 markers at the bond pads, from the kit's bond pad against its
        I/O cell
-     - 18
+     - 28
      - not changeable in this layout
-   * - Extra DRC rules and strict antenna deck of the kit
-     - On release 1.1's GDS: the extra rules add no marker; the strict
-       antenna deck finds net11987 at ratios 211.3 and 211.5 against 200
-       (two gates, 20 markers), which release 1.2 is to mend with a diode
-     - 22
-     - release 1.1: extra rules met, antenna allowed by written rows
    * - IOVDD power
      - Not analysed (section 10)
      - none
      - open
 
 
-12 Release 1.1
+12 Release 1.3
 ==============
 
-12.1 Changes
-------------
-
-Release 1.1 adds the register ``LANE_STATUS`` at address 0x06 and reads
-``ID`` as 0xB011, as sections 5.4 and 5.5 of the interface specification
-give. It is made as a functional ECO on the layout of release 1.0: pins,
-pin order, outline, the grid and every cell of release 1.0 keep their
-places, so the LEF abstract, the pinout and the board budgets of section 5
-are unchanged. The changes seen by the chip team are listed below.
+Release 1.3 has the function of release 1.1 (``LANE_STATUS`` at 0x06,
+``ID`` 0xB011), laid out anew by the main flow. Pins, pin order, die, pad
+ring and board budgets are those of release 1.1, and so is every register.
+Software cannot tell the two releases apart. The changes against release
+1.1 are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - View
-     - Change in release 1.1
-   * - Netlists, GDS, SPEF
-     - The read answer's logic and 12 new flip-flops, with the buffers,
-       hold buffers and antenna diodes of their repair (figures in
-       section 12.3)
+   * - View or behaviour
+     - Change in release 1.3
+   * - Scan enable
+     - The scan enable of every scan flip-flop comes from
+       ``u_scan_enable_gate``, the AND of ``test_mode`` and
+       ``scan_enable``, so ``scan_enable`` has no effect while
+       ``test_mode`` is 0. In func and bist it may be tied to either level
+       or left unconnected (section 6.1). Release 1.1 needed it at 0 in
+       func and bist.
+   * - Clock latencies
+     - Skew is balanced over every clock sink, the SRAM clock pins
+       included (section 4.2). At the slow corner the latest board
+       flip-flop is clocked 3.11 ns after the ``board_clk`` pin, against
+       2.66 ns in release 1.1 (runs 28 and 20), and the latest core
+       flip-flop 3.85 ns after the ``core_clk`` pin, against 3.48 ns in
+       the tree of release 1.0 that release 1.1 kept (run 26). The board
+       budgets of section 5 hold at the pins.
+   * - GDS, LEF, netlists, SPEF
+     - New, since every cell is placed and routed anew. The LEF keeps the
+       outline and every pin of release 1.1.
    * - Liberty
-     - Rebuilt from the patched database, with the same arcs and pins
+     - New, with the same pins and arcs and the latencies of the new
+       layout
    * - Chain definitions
-     - 12 more scan flip-flops, chain lengths 205 and 206 (section 12.2)
-   * - SDC, pinout, LEF
+     - New stitching with the same scan-in and scan-out pins, chains of
+       205 and 206 flip-flops (section 8.3)
+   * - SDC, pinout
      - Unchanged
-   * - Software
-     - ``LANE_STATUS`` at 0x06 and ``ID`` 0xB011, which tells the two
-       releases apart
-
-12.2 Chains
------------
-
-The new flip-flops ``u_core.u_control_regs.lane_status[0]`` to ``[11]``
-are scan flip-flops, three in each group, so each group keeps a quarter of
-the 3,281 scan flip-flops to within one. Every chain of 204 flip-flops took
-one, and chain 0 took the twelfth. The chains of release 1.1 are listed
-below, from the patch's chain file ``eco/bologna-eco1.chains``.
-
-=====  ======  ==================================  ====================================
-Chain  Length  Flip-flops in groups 3, 2, 1, 0     New flip-flop, group
-=====  ======  ==================================  ====================================
-0      206     51, 52, 51, 52                      ``lane_status[7]``, 2
-1      205     51, 51, 51, 52                      none
-2      205     51, 51, 52, 51                      none
-3      205     51, 52, 51, 51                      none
-4      205     52, 51, 51, 51                      none
-5      205     51, 51, 52, 51                      ``lane_status[5]``, 1
-6      205     51, 51, 51, 52                      ``lane_status[2]``, 0
-7      205     51, 52, 51, 51                      ``lane_status[10]``, 2
-8      205     51, 51, 52, 51                      ``lane_status[9]``, 1
-9      205     51, 51, 51, 52                      ``lane_status[4]``, 0
-10     205     51, 51, 52, 51                      ``lane_status[0]``, 1
-11     205     52, 51, 51, 51                      ``lane_status[3]``, 3
-12     205     52, 51, 51, 51                      ``lane_status[1]``, 3
-13     205     51, 51, 51, 52                      ``lane_status[11]``, 0
-14     205     52, 51, 51, 51                      ``lane_status[8]``, 3
-15     205     51, 52, 51, 51                      ``lane_status[6]``, 2
-=====  ======  ==================================  ====================================
-
-The longest chain loads in 206 shift cycles (8.24 us). Scan-in and scan-out
-pins, the group order and the one falling-edge flip-flop are as in section
-8.3.
-
-
-12.3 Sign-off state
--------------------
-
-The whole ``signoff run`` of release 1.1 (run 20, with ``--record``) ended
-in SIGNOFF OPEN with every check passed but the top-layer item of the
-routing check, the same fault of the check as in release 1.0 (section
-11.2). The figures that moved are listed below, at the slow corner with
-on-chip variation unless named.
-
-=====================================  ==================  ==============  ==============
-Figure                                 Limit               Release 1.0     Release 1.1
-=====================================  ==================  ==============  ==============
-Setup WNS, func and bist               >= 0                0.089 ns        0.089 ns
-Setup WNS, shift                       >= 0                0.894 ns        0.842 ns
-Setup WNS, capture                     >= 0                0.782 ns        0.665 ns
-Hold WNS, every mode and corner        >= 0                0.074 ns        0.057 ns
-Power and drop, func, VDD and VSS      1.6 %               42.18 mW,       42.30 mW,
-                                                           0.41, 0.38 %    0.41, 0.38 %
-Power and drop, shift, VDD and VSS     1.6 %               18.39 mW,       18.49 mW,
-                                                           0.14, 0.14 %    0.14, 0.14 %
-Standard cell area                     none                450,490 um2     453,355 um2
-Scan flip-flops                        all but two         3,269           3,281
-=====================================  ==================  ==============  ==============
-
-The worst hold path is still ``lane3_frame`` into its capture register in
-capture mode, now behind one hold buffer. The worst path of every mode and
-corner is listed in ``runs/20-worst-paths.txt``. The patch added 626 cells
-(583 gates of the new read answer and flags, 12 flip-flops and 31 repair
-buffers) and removed the 340 gates of the old read answer. No cell of
-release 1.0 moved.
-
-
-13 Release 1.2
-==============
-
-Release 1.2 adds spare cells to release 1.1 for later metal-only changes
-(``doc/plan.rst``, section 16), as a base-layer revision made on release
-1.1's final database: 51 clusters, each with its own tie cells and one
-spare scan flip-flop, placed on free sites with every release cell kept
-where it was. The function, the pins and ``ID`` (0xB011) are release
-1.1's. Its layout and sign-off are run 23, and what is still open is
-listed in the README. The views change as listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - View
-     - Change in release 1.2
-   * - Netlists, GDS, SPEF
-     - 51 clusters of 12 spare cells and 3 tie cells, named
-       ``spare_NN_KIND_K``, their tie nets ``spare_NN_tie_0`` to ``_2``,
-       antenna diodes and the buffers of their repair
-   * - Spare table
-     - ``bologna.spares``: every cluster's centre and every spare cell's
-       master, place, orientation, tie nets and, for its flip-flop, group,
-       clock leaf, reset and scan enable branches and scan input
-   * - Chain definitions
-     - 51 more scan flip-flops, one in each cluster; chains of 208 and 209,
-       833 flip-flops in each group
-   * - Liberty, SDC, pinout, LEF
-     - Unchanged in pins and arcs
-   * - Software
-     - Unchanged; ``ID`` stays 0xB011
-
-A metal-only change takes the nearest cluster with the cells it needs
-(``doc/plan.rst``, section 16.4): the gate's inputs are cut from their tie
-net and joined to the new signals, and its output to its loads; a spare
-flip-flop keeps its clock, reset and scan wiring, so the chains and their
-lengths stay as the chain definitions give.

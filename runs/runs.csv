@@ -24,3 +24,9 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 23-spares,19fb9b4,spare-cell ECO layout of release 1.2 made afresh and its whole signoff with --record,0.0883,0.000,0.0531,not reported,0,462870,51 clusters 765 spare and tie cells; 402 changed nets routed with 25453 held and 20 released; 3 diodes and 5 repair buffers; every check passes but goals (421 rerouted; 20 neighbours listed) and the top-layer tool row; SIGNOFF FAIL on the old goal; extra DRC rules and strict antenna clean on release 1.2
 24-release,e35bbe6,make signoff from a clean checkout (three releases),0.0883,0.000,0.0531,not reported,0,462873,releases 1.0 and 1.1 rebuilt with the figures of runs 18 and 20 and release 1.2 with those of run 23; every step passed; SIGNOFF OPEN on all three with only listed rows (top-layer tool row; release 1.2 also rerouted nets); 244 min 53 s on 8 threads
 25-spares-fence,e35bbe6 with an uncommitted fence change,ECO layout of release 1.2 stopped in its first final pass,,,,,,,trunks fenced two pitches on Metal3 to Metal5 and beside Metal2 runs: 52 probe violations and 20 released (a clock leaf among them); 25 to 30 violations left after more than 60 final iterations; stopped after about an hour; not committed
+26-old-layouts,aa56368,releases 1.0 and 1.1 rebuilt and judged by this release's new checks,,,,,,,new bench run scan_enable_func fails on release 1.1's final netlist from every start; equivalence with test_mode held at 0 fails on release 1.0 (3254 of 3275 registers); chain check fails on both (every scan enable on scan_enable alone); clock check with SRAM pins fails on both (core 1.112 ns and board 0.816 ns at the slow corner)
+27-release-1.3-first,4d54c1f,new layout of release 1.1's RTL and its whole signoff with --record,-1.887,-1.887,0.0775,0,0,457755,SIGNOFF FAIL: capture setup scan_enable to the falling-edge spi_miso flip-flop's scan enable through the delay chain; an unlisted merged read pointer bit; die area 5.196e6 over the locked goal; clock check fails in bist (1.083 ns); strict antenna 2 markers at 206.9
+28-release-1.3-second,9762a6c,new layout and signoff stopped after slack and coverage,0.076,0.000,0.107,0,not run,,scan enable chain split at the gate and frozen outline; every signoff check run passed; clock check fails on core skew 0.620 ns (func and capture) and bist 0.667 ns; strict antenna 2 markers at 213.2; hold share case passed a bad input
+29-repair-round,b99aecb,make signoff from a clean checkout stopped after the final report,-0.014,-0.014,0.057,0,not run,,flow view: BIST address nets of lane buffers 2 and 3 at 1.10 ns slew after the first repair round; the second round's buf_8 left one pin 0.01 ns over and cost the merge engine 14 ps
+30-repair-round,584a856,make signoff stopped after the final report,-0.014,-0.014,0.057,0,not run,,same as run 29 without the antenna margin
+31-release-1.3,867eaf2,make signoff (stages to routing kept from run 29),0.075,0.000,0.057,0,0,459960,failed steps: clock check (core skew 0.655 ns slow in func bist capture), record (cell area +2.1 %), strict antenna (ratio 227.7); every other step passed; 60 min 27 s
