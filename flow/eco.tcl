@@ -1,6 +1,6 @@
 # =============================================================================
 # eco.tcl
-# Timing repair on the routed and extracted design
+# Clock balance and timing repair on the routed and extracted design
 # =============================================================================
 
 # The flow repairs on estimates up to global routing. Extracted at
@@ -13,7 +13,9 @@
 #
 # A session runs one round: extraction, repair, detailed routing of the
 # changed nets and extraction again, with a count of the setup, hold, slew,
-# capacitance and fanout violations left. ECO_INPUT names the database to
+# capacitance and fanout violations left. The first round also balances
+# the clock tree against the extraction (clock_eco.tcl) ahead of repair,
+# and puts diodes beside the gate pins listed below. ECO_INPUT names the database to
 # start from (5_route unless set) and ECO_ROUND the round's number. Where
 # the first round leaves a violation, the flow runs a second session on
 # this stage's 6_1_fill, which mends the slew and capacitance violators by
@@ -29,6 +31,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 set ::eco_dir [file dirname [file normalize [info script]]]
+source $::eco_dir/clock_eco.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
@@ -45,7 +48,13 @@ proc extract_corners {odb name} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 $::eco_dir/spef_scale.py $results/$name.spef $factor \
       $results/${name}_$corner.spef >@ stdout
-    read_spef -corner $corner $results/${name}_$corner.spef
+  }
+  read_corners $name
+}
+
+proc read_corners {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
   }
 }
 
@@ -173,6 +182,50 @@ proc mend_limit_violators {} {
   return $mended
 }
 
+# Gate pins whose antenna ratio the kit's deck, counting only diodes as
+# protection (the strict deck of the sign-off views), read over 200 on run
+# 31's layout: 229.4 and 227.7 to 233.8 on two SRAM address inputs, whose
+# drivers join them only above Metal3, and 200.1 on a logic gate. The
+# router's own check passes all three. The nets are routed before this
+# stage and no repair here changes them, so each pin gets a diode beside
+# it in the first round.
+set antenna_diode_pins {
+  {u_core.g_lane[1].u_lane_buffer.u_macro/A_ADDR[2]}
+  {u_core.g_lane[1].u_lane_buffer.u_macro/A_ADDR[6]}
+  {_28754_/A2}
+}
+
+proc add_antenna_diodes {pins} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: antenna pin $name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    set box   [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$inst getMaster] isBlock]} {
+      # Beside the macro edge that holds the pin
+      set edge   [$inst getBBox]
+      set bottom [ord::dbu_to_microns [$edge yMin]]
+      set top    [ord::dbu_to_microns [$edge yMax]]
+      set y [expr {$y - $bottom < $top - $y ? $bottom - 5.0 : $top + 1.5}]
+    }
+    set diode [odb::dbInst_create $block $master antenna_eco_$count]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $diode setPlacementStatus PLACED
+    puts "eco: diode antenna_eco_$count beside $name on [[$iterm getNet] getName]"
+    incr count
+  }
+  return $count
+}
+
 proc report_round {block title} {
   puts "eco: $title"
   foreach corner {slow fast} {
@@ -232,9 +285,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -242,7 +292,31 @@ set_placement_padding -global \
 
 extract_corners $results/$input.odb 5_4_eco_before$round
 set left [report_round $block "$input, extracted"]
-if {$left == 0} {
+
+# The first round also balances the clock tree against the extraction and
+# puts diodes beside the listed gate pins, after repair. After the clock
+# edits the resizer's repair stops with EST-0104, and an estimate from
+# global routing with EST-0005, since the new nets have no global route;
+# ending and restarting the incremental route for them left guides that
+# miss pins (RSZ-0074). Parasitics are therefore estimated from placement,
+# and the extraction is read again over them for every net that it holds,
+# so that only the new and changed nets are estimated.
+set before [net_pins $block]
+set edits  0
+if {$input eq "5_route"} {
+  set clock_cells [clock_eco_balance]
+  if {$clock_cells > 0} {
+    estimate_parasitics -placement
+    read_corners 5_4_eco_before$round
+  }
+  incr edits $clock_cells
+  incr edits [llength $antenna_diode_pins]
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+if {$left == 0 && $edits == 0} {
   if {$input ne "6_1_fill"} {
     file copy -force $results/$input.odb $results/6_1_fill.odb
     file copy -force $results/5_route.sdc $results/6_1_fill.sdc
@@ -251,8 +325,6 @@ if {$left == 0} {
   exit
 }
 set round_start [clock seconds]
-
-set before [net_pins $block]
 
 if {$input eq "5_route"} {
   # The kept scan-out buffers refuse a buffer in front of them (RSZ-3006), so
@@ -272,6 +344,7 @@ if {$input eq "5_route"} {
   repair_timing -setup -setup_margin 0.4 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin 0.0 -verbose
+  add_antenna_diodes $antenna_diode_pins
 } else {
   # On this stage's own output the resizer's repair stops with RSZ-0074 (see
   # the global route above), so the slew and capacitance violators that a
@@ -322,6 +395,7 @@ orfs_write_db $results/5_4_eco_round$round.odb
 
 extract_corners $results/5_4_eco_round$round.odb 5_4_eco_round$round
 set left [report_round $block "round $round, extracted"]
+clock_eco_report "round $round, extracted, slow corner, late"
 puts "eco: round $round took [expr {[clock seconds] - $round_start}] s"
 puts "eco: $left violations left after round $round"
 

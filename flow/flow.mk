@@ -55,6 +55,7 @@ FLOW_GRT_INPUTS       = $(FLOW_SOURCE_DIR)/config_route.mk \
                         $(FLOW_SOURCE_DIR)/route_kept.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_SOURCE_DIR)/config_route.mk
 FLOW_ECO_INPUTS       = $(FLOW_SOURCE_DIR)/eco.tcl \
+                        $(FLOW_SOURCE_DIR)/clock_eco.tcl \
                         $(FLOW_SOURCE_DIR)/extract.tcl \
                         $(FLOW_SOURCE_DIR)/spef_scale.py
 FLOW_FINAL_INPUTS     = $(FLOW_SOURCE_DIR)/config_finish.mk
