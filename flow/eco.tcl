@@ -15,7 +15,8 @@
 # changed nets and extraction again, with a count of the setup, hold, slew,
 # capacitance and fanout violations left. The first round also balances
 # the clock tree against the extraction (clock_eco.tcl) ahead of repair,
-# and puts diodes beside the gate pins listed below. ECO_INPUT names the database to
+# and puts diodes beside the gate pins over the strict antenna deck's
+# ratio (below). ECO_INPUT names the database to
 # start from (5_route unless set) and ECO_ROUND the round's number. Where
 # the first round leaves a violation, the flow runs a second session on
 # this stage's 6_1_fill, which mends the slew and capacitance violators by
@@ -158,6 +159,10 @@ proc mend_limit_violators {} {
     set cell   [get_cells -of_objects $driver]
     set inst   [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
+    if {[lsearch -exact $done_nets [get_full_name $net]] >= 0} {
+      continue
+    }
+    lappend done_nets [get_full_name $net]
     if {[$master isBlock]} {
       set iterm [$inst findITerm [get_property $driver lib_pin_name]]
       set loads {}
@@ -169,43 +174,155 @@ proc mend_limit_violators {} {
       puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
       incr mended
     } elseif {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> base drive]} {
+      set resized 0
       foreach stronger {2 4 8 16} {
         if {$stronger > $drive && [llength [get_lib_cells */${base}_$stronger]] > 0} {
           replace_cell [get_full_name $cell] ${base}_$stronger
           puts "eco: [get_full_name $cell] from [$master getName] to ${base}_$stronger"
-          incr mended
+          set resized 1
           break
         }
       }
+      # A gate with no stronger drive (an o21ai_1 that drove a 310 um wire
+      # at 3.07 ns of slew, run 32) gets a buffer beside it for its loads
+      if {!$resized} {
+        set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+          lappend loads [$load_inst findITerm [get_property $load lib_pin_name]]
+        }
+        buffer_beside_driver $inst [$iterm getNet] $loads eco_limit_$mended
+        puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
+      }
+      incr mended
     }
   }
   return $mended
 }
 
-# Gate pins whose antenna ratio the kit's deck, counting only diodes as
-# protection (the strict deck of the sign-off views), read over 200 on run
-# 31's layout: 229.4 and 227.7 to 233.8 on two SRAM address inputs, whose
-# drivers join them only above Metal3, and 200.1 on a logic gate. The
-# router's own check passes all three. The nets are routed before this
-# stage and no repair here changes them, so each pin gets a diode beside
-# it in the first round.
-set antenna_diode_pins {
-  {u_core.g_lane[1].u_lane_buffer.u_macro/A_ADDR[2]}
-  {u_core.g_lane[1].u_lane_buffer.u_macro/A_ADDR[6]}
-  {_28754_/A2}
+# A buffer made in the database on the spot of a driver, which takes over
+# the given loads; the detailed placement moves it beside the driver
+proc buffer_beside_driver {driver input_net loads name} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load_iterm $loads {
+    $load_iterm disconnect
+    $load_iterm connect $output
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
-proc add_antenna_diodes {pins} {
+# -----------------------------------------------------------------------------
+# Antenna ratios as the strict deck reads them
+# -----------------------------------------------------------------------------
+
+# The kit's antenna deck, with a diode credited only from the metal that
+# joins it (the strict deck of the sign-off views), read three gate pins
+# over the ratio of 200 on run 31's layout, which the router's own check
+# passes. Its ratios there were those of check_antennas at the layers where
+# no diffusion joins the gate yet, plus, for an SRAM input, the cumulative
+# ratio of the SRAM's own wiring that its LEF gives (ANTENNAMAXAREACAR),
+# which check_antennas leaves out: 233.5 and 228.1 on two address inputs of
+# lane buffer 1 against the deck's 233.8 and 228.5, and 199.6 on a logic
+# gate against 200.1. Every gate pin whose ratio so counted reaches
+# strict_antenna_limit gets a diode beside it, in the round that finds it.
+set strict_antenna_limit 195.0
+
+# Internal cumulative ratio of each macro input, from the LEFs of the
+# flow's macros
+proc macro_antenna_ratios {} {
+  set ratios [dict create]
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set file  [open $lef]
+    set macro ""
+    set pin   ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set macro $name
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+      } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $line -> value] && $pin ne ""} {
+        set key $macro/$pin
+        if {![dict exists $ratios $key] || [dict get $ratios $key] < $value} {
+          dict set ratios $key $value
+        }
+      }
+    }
+    close $file
+  }
+  return $ratios
+}
+
+# Gate pins at or over the limit, as a list of instance, pin and ratio
+proc strict_antenna_pins {report limit} {
+  check_antennas -report_file $report -verbose
+  set macro_ratios [macro_antenna_ratios]
+  set worst [dict create]
+  set file  [open $report]
+  set pin   ""
+  set layer ""
+  set ratio ""
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+      set slash    [string last / $pin]
+      set internal 0.0
+      set key $master/[string range $pin [expr {$slash + 1}] end]
+      if {[dict exists $macro_ratios $key]} {
+        set internal [dict get $macro_ratios $key]
+      }
+    } elseif {[regexp {^Layer:\s+(\S+)} $line -> layer]} {
+      set ratio ""
+    } elseif {[regexp {^Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+      if {$ratio eq "" || $pin eq ""} {
+        error "eco: unparsed antenna report line before $line"
+      }
+      # Only a ratio that no diffusion relieves counts
+      if {[string match Metal* $layer] || [string match TopMetal* $layer]} {
+        if {$required <= 200.0} {
+          set value [expr {$ratio + $internal}]
+          if {![dict exists $worst $pin] || [dict get $worst $pin] < $value} {
+            dict set worst $pin $value
+          }
+        }
+      }
+      set ratio ""
+    }
+  }
+  close $file
+  if {[dict size $worst] == 0} {
+    error "eco: no gate pin read from $report"
+  }
+  set pins {}
+  dict for {pin value} $worst {
+    if {$value >= $limit} {
+      set slash [string last / $pin]
+      lappend pins [list [string range $pin 0 [expr {$slash - 1}]] \
+        [string range $pin [expr {$slash + 1}] end] $value]
+    }
+  }
+  return $pins
+}
+
+proc add_antenna_diodes {pins prefix} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "eco: antenna pin $name not found"
+  foreach entry $pins {
+    lassign $entry inst_name pin_name ratio
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL" || [$inst findITerm $pin_name] == "NULL"} {
+      error "eco: antenna pin $inst_name/$pin_name not found"
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst  [$iterm getInst]
+    set iterm [$inst findITerm $pin_name]
     set box   [$iterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -216,11 +333,12 @@ proc add_antenna_diodes {pins} {
       set top    [ord::dbu_to_microns [$edge yMax]]
       set y [expr {$y - $bottom < $top - $y ? $bottom - 5.0 : $top + 1.5}]
     }
-    set diode [odb::dbInst_create $block $master antenna_eco_$count]
+    set diode [odb::dbInst_create $block $master ${prefix}_$count]
     [$diode findITerm A] connect [$iterm getNet]
     $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $diode setPlacementStatus PLACED
-    puts "eco: diode antenna_eco_$count beside $name on [[$iterm getNet] getName]"
+    puts [format "eco: diode %s_%d beside %s/%s (ratio %.1f) on %s" $prefix $count \
+      $inst_name $pin_name $ratio [[$iterm getNet] getName]]
     incr count
   }
   return $count
@@ -294,7 +412,7 @@ extract_corners $results/$input.odb 5_4_eco_before$round
 set left [report_round $block "$input, extracted"]
 
 # The first round also balances the clock tree against the extraction and
-# puts diodes beside the listed gate pins, after repair. After the clock
+# puts diodes beside the gate pins over the strict ratio, after repair. After the clock
 # edits the resizer's repair stops with EST-0104, and an estimate from
 # global routing with EST-0005, since the new nets have no global route;
 # ending and restarting the incremental route for them left guides that
@@ -302,7 +420,8 @@ set left [report_round $block "$input, extracted"]
 # and the extraction is read again over them for every net that it holds,
 # so that only the new and changed nets are estimated.
 set before [net_pins $block]
-set edits  0
+set antenna_pins [strict_antenna_pins $reports/5_4_eco_antenna_before$round.log $strict_antenna_limit]
+set edits  [llength $antenna_pins]
 if {$input eq "5_route"} {
   set clock_cells [clock_eco_balance]
   if {$clock_cells > 0} {
@@ -310,7 +429,6 @@ if {$input eq "5_route"} {
     read_corners 5_4_eco_before$round
   }
   incr edits $clock_cells
-  incr edits [llength $antenna_diode_pins]
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -344,12 +462,13 @@ if {$input eq "5_route"} {
   repair_timing -setup -setup_margin 0.4 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin 0.0 -verbose
-  add_antenna_diodes $antenna_diode_pins
+  add_antenna_diodes $antenna_pins antenna_eco_$round
 } else {
   # On this stage's own output the resizer's repair stops with RSZ-0074 (see
   # the global route above), so the slew and capacitance violators that a
   # round left are mended by edits alone.
   puts "eco: [mend_limit_violators] drivers mended"
+  add_antenna_diodes $antenna_pins antenna_eco_$round
 }
 
 detailed_placement
@@ -396,6 +515,12 @@ orfs_write_db $results/5_4_eco_round$round.odb
 extract_corners $results/5_4_eco_round$round.odb 5_4_eco_round$round
 set left [report_round $block "round $round, extracted"]
 clock_eco_report "round $round, extracted, slow corner, late"
+
+# Nets that this round routed again can reach the strict ratio; the next
+# round puts diodes beside them
+set strict_left [llength [strict_antenna_pins $reports/5_4_eco_antenna_round$round.log $strict_antenna_limit]]
+puts "eco: $strict_left gate pins at or over the strict antenna ratio of $strict_antenna_limit"
+incr left $strict_left
 puts "eco: round $round took [expr {[clock seconds] - $round_start}] s"
 puts "eco: $left violations left after round $round"
 
