@@ -20,11 +20,8 @@ the Bologna interface specification, and the structure behind it in the
 Bologna capture aggregator specification. These notes describe release 1.3,
 a layout of the whole chip made by the main flow from the RTL that has
 ``LANE_STATUS`` at 0x06 and reads ``ID`` as 0xB011 (section 12). Its final
-layout is run 28. It is not signed off, and section 11 gives what is open.
-
-The figures of these notes come from run 28, an earlier layout of release
-1.3. Its final layout, run 31, misses the core skew at the slow corner
-(0.655 ns) and is given in the README of the repository.
+layout is run 34, built by ``make signoff`` from a clean checkout of commit
+8638717. It is not signed off, and section 11 gives what is open.
 
 1.1 Hand-off views
 ------------------
@@ -32,7 +29,7 @@ The figures of these notes come from run 28, an earlier layout of release
 ``make handoff`` builds the views listed below into ``build/handoff`` from
 the flow's final database, which is the layout of release 1.3. None of them
 is committed. The views of earlier releases are not built from this
-checkout. The views of run 28 passed the hand-off check (``make
+checkout. The views of run 34 passed the hand-off check (``make
 handoff-check``).
 
 .. list-table::
@@ -293,33 +290,37 @@ The core SRAM clock pins are balanced with the core flip-flops. Port B of
 each output buffer is clocked through a read clock gate beside its
 multiplexer and arrives just after the board flip-flops, and in bist mode
 it takes the core clock. The figures of release 1.3 are listed below, from
-the own clock check of run 28 at the slow corner, which is the worst of the
-three. Latencies run from the clock pin, and the SRAM rows give the mean of
-the pins against that of the rising-edge flip-flops of the same clock.
+the own clock check of run 34 at the slow corner, which is the worst of the
+three, and the clock-pin slew from sign-off at the typical corner.
+Latencies run from the clock pin, and the SRAM rows give the mean of the
+pins against that of the rising-edge flip-flops of the same clock.
 
 =========================================  ============  ========================  ======
 Figure                                     Limit         Measured                  Run
 =========================================  ============  ========================  ======
-Board clock insertion, from its pin        < 3.5 ns      2.88 to 3.11 ns           28
-Core clock latency, flip-flops             none          3.23 to 3.85 ns           28
-Skew, core domain, func                    < 0.6 ns      0.620 ns, over            28
-Skew, core domain, bist                    < 0.6 ns      0.667 ns, over            28
-Skew, core clock, capture                  < 0.6 ns      0.620 ns, over            28
-Skew, board domain, func and bist          < 0.6 ns      0.237 ns                  28
-Skew, SPI domain, func and bist            < 0.6 ns      0.010 ns                  28
-Skew, each group clock, shift              < 0.6 ns      0.372 ns worst            28
-Core SRAM clock pins, func                 none          3.31 to 3.53 ns,          28
-                                                         0.013 ns after
-Output buffer port B, func                 none          3.08 to 3.10 ns,          28
-                                                         0.148 ns after
-Clock-pin slew, typical                    150 ps        run 28, not yet measured  28
+Board clock insertion, from its pin        < 3.5 ns      2.85 to 3.18 ns           34
+Core clock latency, flip-flops             none          3.45 to 3.84 ns           34
+Skew, core domain, func                    < 0.6 ns      0.390 ns                  34
+Skew, core domain, bist                    < 0.6 ns      0.400 ns                  34
+Skew, core clock, capture                  < 0.6 ns      0.428 ns                  34
+Skew, board domain, func and bist          < 0.6 ns      0.332 ns                  34
+Skew, SPI domain, func and bist            < 0.6 ns      0.010 ns                  34
+Skew, each group clock, shift              < 0.6 ns      0.352 ns worst            34
+Core SRAM clock pins, func                 none          3.50 to 3.77 ns,          34
+                                                         0.056 ns after
+Output buffer port B, func                 none          3.04 to 3.06 ns,          34
+                                                         0.005 ns after
+Clock-pin slew, typical                    150 ps        43 ps                     34
 =========================================  ============  ========================  ======
 
-The core skew is over the limit at the slow corner only (0.506 ns typical,
-0.401 ns fast). Its ends are the two flip-flops of the shift phase counter,
-clocked from the pad branch at 3.23 ns, or in bist the read data flip-flops
-of the output buffers at 3.18 ns, and a lane 0 checker flip-flop on group
-gate 3 at 3.85 ns.
+The tree stage balances on placement estimates, and routing spreads the
+branches further. The post-route repair therefore reads every sink's
+arrival from the extraction and delays the early sub-trees with 22 buffers,
+as section 5.3 of the Bologna capture aggregator specification describes.
+In func the core skew is 0.343 ns at the typical corner and 0.304 ns at the
+fast corner. Capture has the largest core skew because the SPI branch,
+which takes the core clock in capture, arrives first at 3.42 ns, against
+3.84 ns for the latest group 3 flip-flop.
 
 
 5 Board budgets
@@ -612,8 +613,9 @@ lockup latch is needed. Every flip-flop is a scan flip-flop except the two
 of the phase counter, and the scan enable of every scan flip-flop comes
 from one gate (``u_scan_enable_gate``) that is high only while
 ``test_mode`` and ``scan_enable`` are both 1. The chains of release 1.3 are
-listed below, from the chain file of run 28's placed design
-(``flow/chains/bologna.chains``), which the chain check of run 28 passed.
+listed below, from the committed chain file (``flow/chains/bologna.chains``).
+In run 34 it matched the chain file of the placed design, and the chain
+check passed.
 
 =====  =================  =================  ======  ================================
 Chain  Scan-in            Scan-out           Length  Flip-flops in groups 3, 2, 1, 0
@@ -704,7 +706,7 @@ The BIST simulation of the final netlist (``make bist-sim``) runs this
 procedure with one march after reset and one started over SPI. It requires
 ``host_valid`` to rise between 5,155 and 5,195 core cycles (43.7 to
 44.0 us) after the rise of ``rst_n`` or the 24th edge of the start, and
-``BIST_STATUS`` at 0x0002. In run 28 both marches passed on all six SRAMs,
+``BIST_STATUS`` at 0x0002. In run 34 both marches passed on all six SRAMs,
 each done after 5,169 core cycles.
 
 
@@ -730,30 +732,30 @@ listed below.
      - Run
    * - func
      - full-load traffic, bench test=workload
-     - 41.93 mW
-     - 4.80 mV, 0.40 %
+     - 42.32 mW
+     - 4.97 mV, 0.41 %
      - 3.81 mV, 0.32 %
-     - 28
+     - 34
    * - shift
      - scan shift, random fill, bench test=shift
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - 28
+     - 18.41 mW
+     - 2.02 mV, 0.17 %
+     - 1.51 mV, 0.13 %
+     - 34
    * - capture
      - two chirps at 20 MHz, bench test=capture
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - 28
+     - 7.29 mW
+     - 1.08 mV, 0.09 %
+     - 0.83 mV, 0.07 %
+     - 34
    * - bist
      - one march on six SRAMs, bench test=bist
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - run 28, not yet measured
-     - 28
+     - 47.65 mW
+     - 5.99 mV, 0.50 %
+     - 4.50 mV, 0.38 %
+     - 34
 
-Of the func figure, 11.6 mW is drawn by the pad cells and 30.3 mW from the
+Of the func figure, 11.6 mW is drawn by the pad cells and 30.7 mW from the
 core supply. The pad supply IOVDD, which charges the 8 pF loads of the 18
 host outputs, is not analysed for drop, because sign-off leaves out the pad
 supplies, which feed no logic cell.
@@ -765,37 +767,39 @@ supplies, which feed no logic cell.
 11.1 Measured figures
 ---------------------
 
-The whole ``signoff run`` of release 1.3 is run 28, at commit 9762a6c. Its
-verdict had not been given when these notes were written. Every check that
-had reported passed, apart from the top-layer item of the routing check
-(section 11.2). The main figures are listed below, at the slow corner with
-on-chip variation unless named.
+The whole ``signoff run`` of release 1.3 is part of run 34, in which every
+step of ``make signoff`` passed. It ended SIGNOFF OPEN on two items, the
+top-layer item of the routing check and the record item (section 11.2).
+Run again with the recorded figures, it ended SIGNOFF OPEN on the
+top-layer item alone. Every other check passed. The main figures are listed below, at the slow
+corner with on-chip variation unless named.
 
 =====================================  ==================  ===========================================  ======
 Figure                                 Limit               Measured                                     Run
 =====================================  ==================  ===========================================  ======
-Setup WNS, func and bist               >= 0                0.076 ns (slot tracker)                      28
-Setup WNS, shift                       >= 0                0.759 ns                                     28
-Setup WNS, capture                     >= 0                0.586 ns (``scan_enable`` to ``host_data``)  28
-Hold WNS, every mode and corner        >= 0                0.107 ns (shift and capture, fast)           28
-Port budgets at 8 pF                   as section 5        met                                          28
-Clock insertion and skew               as section 4.2      core skew over, section 4.2                  28
-DRC (kit decks with density)           clean               run 28, not yet measured                     28
-LVS                                    clean               pass                                         28
-Hold buffers, share of cell area       < 8 %               3.69 %                                       28
-Standard cell area                     none                455,781 um2                                  28
-Scan chains and scan enable            as section 8.3      pass                                         28
-Scan shift simulation, final netlist   every chain         7,965 bits in three windows, no error        28
-Memory BIST simulation, final netlist  pass                two marches, six SRAMs                       28
-Four-state reset simulation            none unknown        no control output unknown                    28
-Lost packets at full load              0                   0                                            28
-Host drain, board cycles per word      <= 2.0              2.0                                          28
-Mutants caught, all and control logic  26 of 30, 14 of 20  run 28, not yet measured                     28
+Setup WNS, func and bist               >= 0                0.022 ns (lane 2 checker to slot tracker)    34
+Setup WNS, shift                       >= 0                0.790 ns                                     34
+Setup WNS, capture                     >= 0                0.759 ns (``scan_enable`` to ``host_sof``)   34
+Hold WNS, every mode and corner        >= 0                0.056 ns (func, capture and bist, fast)      34
+Port budgets at 8 pF                   as section 5        met                                          34
+Clock insertion and skew               as section 4.2      met                                          34
+DRC (kit decks with density)           clean               clean, Pad.fR aside (section 11.2)           34
+LVS                                    clean               pass                                         34
+Hold buffers, share of cell area       < 8 %               3.87 %                                       34
+Standard cell area                     none                459,691 um2                                  34
+Scan chains and scan enable            as section 8.3      pass                                         34
+Scan shift simulation, final netlist   every chain         7,965 bits in three windows, no error        34
+Memory BIST simulation, final netlist  pass                two marches, six SRAMs                       34
+Four-state reset simulation            none unknown        no control output unknown                    34
+Lost packets at full load              0                   0                                            34
+Host drain, board cycles per word      <= 2.0              2.0                                          34
+Mutants caught, all and control logic  26 of 30, 14 of 20  26 of 30, 20 of 20                           34
 =====================================  ==================  ===========================================  ======
 
-The worst setup path in func and bist runs in the slot tracker, and the
-``spi_miso`` output follows at 0.100 ns. The worst hold path runs from a
-lane 0 FIFO entry into its checker in shift and capture at the fast corner.
+The worst setup path in func and bist runs from a lane 2 checker flip-flop
+into the slot tracker, and the ``spi_miso`` output follows at 0.100 ns.
+The worst hold path runs from the BIST clear flip-flop into the fail flag
+of lane buffer 2 in func, capture and bist at the fast corner.
 The shift and BIST simulations are zero-delay, so the timing of shift rests
 on the static timing of the shift mode. The Liberty models of the hand-off
 carry the 5 % on-chip variation of sign-off.
@@ -813,38 +817,46 @@ What is open or close to its limit is listed below.
      - Figure
      - Run
      - State
-   * - Core clock skew
-     - 0.620 ns in func and capture and 0.667 ns in bist at the slow
-       corner, against 0.6 ns (section 4.2). The typical and fast corners
-       are within the limit.
-     - 28
-     - open
+   * - Setup slack, func and bist
+     - 0.022 ns at the slow corner. The path is launched on the group 2
+       clock, which the post-route repair delays to meet the core skew
+       (section 4.2).
+     - 34
+     - met, thin
    * - Strict antenna deck of the kit
-     - 10 markers (Ant.b on Metal3 to TopMetal2, two gates each) at ratio
-       213.2 against 200, near (606.5, 1916.4) um, none allowed by a
-       written row
-     - 28
-     - open
+     - No marker. The post-route repair puts a diode beside every gate pin
+       whose ratio, counted as the deck counts it, reaches 195 against the
+       deck's 200 (7 pins).
+     - 34
+     - met
    * - Top layer item of the routing check
      - The check counts the pins of the kit's pads and bond pads on
        TopMetal2, 49 nets. The own check finds no signal wire above
        Metal5.
-     - 28
+     - 34
      - open, a fault of the check
+   * - Record item of the sign-off
+     - The figures of this layout were recorded from run 33 while run 34
+       ran, so the checkout of run 34 still held those of release 1.0
+       (450,490 um2 of cells against 459,691). ``make signoff-run`` in the
+       same checkout with the recorded figures passed the item.
+     - 34
+     - met
    * - Output pads at 8 pF
      - Load above the pads' Liberty limits, within their delay tables
        (section 5.3)
-     - 28
+     - 34
      - excepted with a reason
    * - Activ and GatPoly density
-     - 35.67 % and 15.18 % against floors of 35 % and 15 %, short because
-       the SRAM views carry no bit-cell array
-     - 28
-     - met, thin
+     - The DRC ran the kit's density rules (floors of 35 % and 15 %) with
+       no marker, and did not report the densities. The SRAM views carry no
+       bit-cell array, which lowers both.
+     - 34
+     - met, margin not measured
    * - Pad.fR, a recommended rule of the kit's main deck
      - 872 markers at the bond pads, from the kit's bond pad against its
        I/O cell
-     - 28
+     - 34
      - not changeable in this layout
    * - IOVDD power
      - Not analysed (section 10)
@@ -877,9 +889,9 @@ Software cannot tell the two releases apart. The changes against release
    * - Clock latencies
      - Skew is balanced over every clock sink, the SRAM clock pins
        included (section 4.2). At the slow corner the latest board
-       flip-flop is clocked 3.11 ns after the ``board_clk`` pin, against
-       2.66 ns in release 1.1 (runs 28 and 20), and the latest core
-       flip-flop 3.85 ns after the ``core_clk`` pin, against 3.48 ns in
+       flip-flop is clocked 3.18 ns after the ``board_clk`` pin, against
+       2.66 ns in release 1.1 (runs 34 and 20), and the latest core
+       flip-flop 3.84 ns after the ``core_clk`` pin, against 3.48 ns in
        the tree of release 1.0 that release 1.1 kept (run 26). The board
        budgets of section 5 hold at the pins.
    * - GDS, LEF, netlists, SPEF

@@ -336,7 +336,8 @@ the RTL or the floorplan rather than by repair.
    * - SRAM inputs, hold
      - 0.8 to 1.4 ns after the macro clock edge
      - The macro clock pins are taken from the tree 0.1 ns ahead of the
-       flip-flops, within their spread, and hold repair delays the rest
+       flip-flops, within their spread after routing (section 5.3), and
+       hold repair delays the rest
    * - CRC-32 of one word
      - about 6 XOR levels
      - One register stage per word, the verdict compared in the cycle of the
@@ -406,6 +407,18 @@ and those flip-flops are delayed until port B arrives 0.15 ns after them.
 In bist mode port B and the read data flip-flops take the core clock, and
 delay in front of that input of the read clock multiplexers brings them to
 the core flip-flops.
+
+The tree stage balances on placement estimates, and routing spreads the
+branches further: on release 1.3's first complete layout (run 31) group 3
+arrived 0.2 to 0.4 ns later against group 2 than the estimates showed, and
+the core domain read 0.655 ns of skew at the slow corner. The post-route
+repair stage therefore reads every sink's arrival from the extraction at
+the slow corner, in func, capture and bist, and puts buffers in front of
+the highest sub-trees that arrive early, until each domain's sinks lie
+within 0.42 ns of its latest sink. It moves no sink earlier, keeps every
+other domain that a sub-tree's sinks belong to within its bound, and
+leaves any buffer whose output also reaches a clock gate or a multiplexer
+alone. Hold and setup repair follow in the same round.
 
 5.4 Flow constraints
 --------------------
@@ -1054,6 +1067,18 @@ each of them with its bad inputs.
    * - The kit's antenna deck with a diode credited only from the metal that
        joins it, on the final GDS
      - ``scripts/check_antenna_strict.py``
+
+On run 31's layout that deck found three gate pins over the antenna ratio
+of 200, two SRAM address inputs whose drivers join them only above Metal3
+and one logic gate at 200.1, all of which the router's own check passes.
+The router's check leaves out the cumulative ratio of the SRAM's own
+wiring, which the SRAM's LEF gives for each input, and credits the
+driver's diffusion only from the layer that joins it, as the deck does.
+The post-route repair stage therefore counts each gate pin's ratio as the
+router's check gives it at the layers that no diffusion joins, plus the
+SRAM's own ratio for an SRAM input (233.5, 228.1 and 199.6 on run 31's
+three pins, against the deck's 233.8, 228.5 and 200.1), and puts a diode
+beside every pin that reaches 195.
 
 
 15 Earlier releases

@@ -30,3 +30,6 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 29-repair-round,b99aecb,make signoff from a clean checkout stopped after the final report,-0.014,-0.014,0.057,0,not run,,flow view: BIST address nets of lane buffers 2 and 3 at 1.10 ns slew after the first repair round; the second round's buf_8 left one pin 0.01 ns over and cost the merge engine 14 ps
 30-repair-round,584a856,make signoff stopped after the final report,-0.014,-0.014,0.057,0,not run,,same as run 29 without the antenna margin
 31-release-1.3,867eaf2,make signoff (stages to routing kept from run 29),0.075,0.000,0.057,0,0,459960,failed steps: clock check (core skew 0.655 ns slow in func bist capture), record (cell area +2.1 %), strict antenna (ratio 227.7); every other step passed; 60 min 27 s
+32-clock-balance,5c11c6b,make signoff (stages to routing kept from run 29),0.022,0.000,0.058,0,0,459660,clock check passed (core skew 0.391 ns slow); failed steps: signoff run (electrical: two nets over the slew limit) and strict antenna (ratio 228.5 on the SRAM input that the listed diodes missed); 64 min 40 s
+33-clock-balance,8638717,make gds (stages to routing kept from run 29) and signoff run --record,0.022,0.000,0.056,0,0,459691,record written to runs/signoff.csv; every other check passed but the top-layer tool row
+34-release-1.3,8638717,make signoff from a clean checkout,0.022,0.000,0.056,0,0,459691,every step passed; signoff run SIGNOFF OPEN on the top-layer tool row and the record item (recorded in run 33 while it ran); 107 min 51 s beside run 33

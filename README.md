@@ -10,46 +10,56 @@ memory BIST and staggered-clock scan.
 
 <img src="runs/images/layout-release-1.3.png" width="420" alt="final layout">
 
-The picture shows the final GDS of release 1.3 (run 31) with seal ring and
+The picture shows the final GDS of release 1.3 (run 33) with seal ring and
 metal fill: lane buffer pairs in the west column, the output buffer pair
 facing the host pads on the east side.
 
 ## Release 1.3
 
 Release 1.3 is a new layout of the whole chip from the RTL of release 1.1
-(`LANE_STATUS`, `ID` 0xB011), made by the flow of commit 867eaf2. It mends
+(`LANE_STATUS`, `ID` 0xB011), made by the flow of commit 8638717. It mends
 two faults of the earlier layouts: the scan enable of every scan
 flip-flop now comes from one AND gate of the `test_mode` and `scan_enable`
 pads, so `scan_enable` has no effect while `test_mode` is 0, and clock skew
 is judged over every clock sink of each domain, SRAM clock pins included.
-It is **not signed off**. `make signoff` from a clean checkout of commit
-867eaf2 (run 31, 8 threads, empty HOME, 60 min 27 s, stages up to detailed
-routing reused from the clean checkout of run 29 with equal inputs) failed
-three steps: the clock check, the sign-off's record item and the strict
-antenna check. Every other step passed, among them 52 and 12 bad inputs of
-the own checks.
 
-| Target (run 31, slow corner with 5 % OCV unless named) | Limit | Release 1.3 | State |
+`make signoff` from a clean checkout of commit 8638717 (run 34, 8 threads,
+empty HOME, 107 min 51 s) passed every step: every own check with its bad
+inputs (52 and 12), the strict antenna deck with no marker, and the hand-off
+views. Its `signoff run` ended SIGNOFF OPEN on the top-layer row and on the
+record item, because the figures of this layout were recorded (run 33)
+while it ran. `make signoff-run` in the same checkout at commit d10bb4d,
+which holds those figures, ended SIGNOFF OPEN with 29 checks passed and
+only the top-layer row of the routing check open. That row is a `tool:` row
+(below), so the release is **not signed off**: only SIGNOFF PASS is.
+
+| Target (run 34, slow corner with 5 % OCV unless named) | Limit | Release 1.3 | State |
 |---|---|---|---|
-| Setup WNS, every mode | >= 0 | 0.075 ns | closed |
-| Hold WNS, every mode, slow and fast | >= 0 | 0.057 ns | closed |
-| Skew per domain, every sink, func, bist, capture | < 0.6 ns | core 0.655 ns (typ 0.511, fast 0.411), board 0.261, SPI 0.009 ns | **open, missed at the slow corner** |
-| Board clock insertion | < 3.5 ns | 3.05 ns | closed |
+| Setup WNS, every mode | >= 0 | 0.022 ns | closed |
+| Hold WNS, every mode, slow and fast | >= 0 | 0.056 ns | closed |
+| Skew per domain, every sink, func, bist, capture | < 0.6 ns | core 0.390 / 0.400 / 0.428 ns (typ 0.343 / 0.364, fast 0.304), board 0.332, SPI 0.010 ns | closed |
+| Skew per group clock, shift | < 0.6 ns | 0.352 ns worst | closed |
+| Board clock insertion | < 3.5 ns | 3.18 ns | closed |
 | Scan enable with `test_mode` 0 | no effect | bench run `scan_enable_func` passes on the final netlist; equivalence with `test_mode` held at 0 passes | closed |
-| Static IR, func / shift / capture / bist | 1.6 % | power 42.28 / 18.39 / 7.28 / 47.60 mW, ir passed | closed |
+| Static IR, func / shift / capture / bist | 1.6 % | power 42.32 / 18.41 / 7.29 / 47.65 mW, ir passed | closed |
 | Hold buffers | < 8 % of cell area | 3.87 % | closed |
 | DRC, LVS, equivalence, crossings, electrical | clean | pass | closed |
 | Die area (locked goal) | 5,190,702 um2 | 1,947 x 2,666 um | closed |
-| Strict antenna deck | no marker | markers at ratios up to 227.7 | **open** |
-| Sign-off record item | within 2 % of `runs/signoff.csv` | cell area 459,960 against run 18's 450,490 um2 | **open**, `--record` not yet run on release 1.3 |
+| Strict antenna deck | no marker | no marker | closed |
+| Sign-off record item | within 2 % of `runs/signoff.csv` | within, on commit d10bb4d (run 33's figures) | closed |
 | Top-layer item of the routing check | no signal above Metal5 | same 49 pad nets flagged | open, `tool:` row; `make top-layer` passes |
 
-Core skew is the spread from lane 3's lane buffer read data flip-flops
-(3.186 ns) to lane 0's checker (3.841 ns). Routing spreads the core groups
-0.2 to 0.4 ns beyond the placement estimates that the balance step uses,
-group 3 the most, so a balance that meets 0.6 ns at the tree stage misses
-it after routing. The record of runs 26 to 31 is
-`runs/31-release-1.3.rst`.
+The tree stage balances the clock on placement estimates, and routing
+spread the core groups 0.2 to 0.4 ns further (core skew 0.655 ns in run
+31). The post-route repair stage now reads every sink's arrival from the
+extraction and delays the early sub-trees (22 buffers), which costs setup
+margin: the worst path runs from a lane 2 checker flip-flop on the delayed
+group 2 clock into the slot tracker (0.022 ns, against 0.075 ns in run 31).
+The same stage puts a diode beside every gate pin whose antenna ratio, as
+the strict deck counts it, reaches 195 (7 pins). The record of runs 26 to
+31 is `runs/31-release-1.3.rst`, that of runs 32 to 34
+`runs/32-clock-balance.rst`; the worst paths of run 34 are in
+`runs/34-worst-paths.txt`.
 
 ## Earlier releases
 
@@ -90,15 +100,15 @@ antenna check's bad inputs. From a clean checkout with an empty HOME it passed i
 
 `make signoff` builds the chip from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
-detailed routing, post-route repair in up to two rounds, final report, seal
-ring and fill). It then runs two lines of steps side by side, with logs in
+detailed routing, post-route clock balance, antenna diodes and repair in up
+to two rounds, final report, seal ring and fill). It then runs two lines of steps side by side, with logs in
 `build/signoff-checks.log` and `build/signoff-views.log`. The first runs
 every own check with its bad inputs, the whole `signoff run` and the power
 variants of shift, capture and bist. The second runs the strict antenna
 check on the GDS with its bad inputs and builds the hand-off views with the
 check of their files. It fails when any step fails, and lists them.
-From a clean checkout it took 60 min 27 s on 8 threads (run 31, commit 867eaf2, with the stages
-up to detailed routing reused, as above).
+From a clean checkout it took 107 min 51 s on 8 threads (run 34, commit
+8638717), with a second sign-off run beside it for part of the time.
 
 Other targets:
 
