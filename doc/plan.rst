@@ -336,8 +336,9 @@ the RTL or the floorplan rather than by repair.
    * - SRAM inputs, hold
      - 0.8 to 1.4 ns after the macro clock edge
      - The macro clock pins are taken from the tree 0.1 ns ahead of the
-       flip-flops, within their spread after routing (section 5.3), and
-       hold repair delays the rest
+       flip-flops and arrive within their spread after routing (0.056 ns
+       after their mean in run 34, section 5.3), and hold repair delays
+       the rest
    * - CRC-32 of one word
      - about 6 XOR levels
      - One register stage per word, the verdict compared in the cycle of the
@@ -1069,7 +1070,7 @@ each of them with its bad inputs.
      - ``scripts/check_antenna_strict.py``
 
 On run 31's layout that deck found three gate pins over the antenna ratio
-of 200, two SRAM address inputs whose drivers join them only above Metal3
+of 200, two SRAM address inputs whose drivers join them only on Metal5
 and one logic gate at 200.1, all of which the router's own check passes.
 The router's check leaves out the cumulative ratio of the SRAM's own
 wiring, which the SRAM's LEF gives for each input, and credits the
