@@ -96,7 +96,7 @@ flow through detailed placement with scan stitching, the floorplan check and
 the chain check with their bad inputs, a comparison of the committed chain
 file with the placed design's, the scan shift simulation on the placed
 netlist, `signoff run --early` on the placed database, and the strict
-antenna check's bad inputs. From a clean checkout with an empty HOME it passed in 15 min 28 s on commit b99aecb.
+antenna check's bad inputs. From a clean checkout with an empty HOME it passed in 14 min 55 s on commit 2e759bb.
 
 `make signoff` builds the chip from a clean checkout to the filled GDS
 (synthesis, floorplan, placement with scan stitching, clock tree, global and
