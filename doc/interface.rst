@@ -871,11 +871,12 @@ shortest ``spi_cs_n`` high time, is taken in full.
 8.1 Pins in each mode
 ---------------------
 
-The chip has four modes, set by the static pins ``test_mode``,
-``scan_enable`` and ``bist_mode`` as given in section 9 (Modes) of the
-specification. ``scan_enable`` has no effect while ``test_mode`` is 0. The
-mode pins may change only while ``rst_n`` is low, except ``scan_enable`` in
-scan test. What the pins carry in each mode is listed below.
+The chip has four modes, set by the pins ``test_mode``, ``scan_enable`` and
+``bist_mode`` as given in section 9 (Modes) of the specification.
+``scan_enable`` has no effect while ``test_mode`` is 0. The mode pins may
+change only while ``rst_n`` is low, except ``scan_enable``, which may change
+at any time while ``test_mode`` is 0 and changes freely in scan test. What the
+pins carry in each mode is listed below.
 
 .. list-table::
    :header-rows: 1

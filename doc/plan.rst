@@ -645,15 +645,15 @@ controls it.
 9 Modes
 =======
 
-The four modes are set by three static pins, as the next table shows.
+The four modes are set by three pins, as the next table shows.
 
 =========  =============  ===============  =============  ===========================================
 Mode       ``test_mode``  ``scan_enable``  ``bist_mode``  Clocks
 =========  =============  ===============  =============  ===========================================
-func       0              0                0              All three pad clocks
+func       0              any              0              All three pad clocks
 shift      1              1                0              ``core_clk`` at 100 MHz, group clocks at 25 MHz
 capture    1              timed            0              ``core_clk`` at 20 MHz to every flip-flop
-bist       0              0                1              As func, ``core_clk`` on the output buffers' port B
+bist       0              any              1              As func, ``core_clk`` on the output buffers' port B
 =========  =============  ===============  =============  ===========================================
 
 In bist mode the datapath, apart from the host port, and the slot tracker are
