@@ -176,7 +176,7 @@ below. Inputs use ``sg13g2_IOPadIn``. The outputs drive an 8 pF board load.
      - in
      - ``sg13g2_IOPadIn``
      - north
-     - static
+     - none
      - Scan shift while ``test_mode`` is 1
    * - ``bist_mode``
      - in
