@@ -21,7 +21,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 ci: mutants coverage place floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare shift-sim-place early \
-    antenna-strict-cases
+    antenna-strict-cases tm2-wide-space-cases
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(OUT)/bench
@@ -56,7 +56,7 @@ tracker-unit:
 # ----------------------------------------------------------------------------
 
 .PHONY: reset-sim reset-sim-cases hold-share hold-share-cases clock-check clock-check-cases
-.PHONY: top-layer top-layer-cases
+.PHONY: top-layer top-layer-cases tm2-wide-space tm2-wide-space-cases
 
 reset-sim: final
 	python3 scripts/reset_sim.py --netlist $(FLOW_RESULTS)/6_final.v --work build/reset-sim
@@ -127,6 +127,35 @@ top-layer-cases:
 	  echo "$$(basename $$case): fails as expected"; \
 	done
 
+# The kit's recommended rule TM2.bR, which the kit's deck does not find
+# between two wide lines (scripts/check_tm2_wide_space.py)
+TM2_WIDE_SPACE       = python3 scripts/check_tm2_wide_space.py
+TM2_WIDE_SPACE_CASES = $(filter-out %/lines.py,$(wildcard tests/cases/tm2_wide_space/*.py))
+
+tm2-wide-space: gds
+	$(TM2_WIDE_SPACE) --gds $(FLOW_RESULTS)/6_final.gds
+
+# Each bad input must make the check fail with its own message, and each
+# layout under good/ must pass it
+tm2-wide-space-cases:
+	@mkdir -p build
+	@for case in $(TM2_WIDE_SPACE_CASES); do \
+	  expect=$$(sed -n 's/^expect = "\(.*\)"$$/\1/p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$(basename $$case): no expect line"; exit 1; fi; \
+	  if $(TM2_WIDE_SPACE) --case $$case > build/tm2_wide_space_case.log 2>&1; then \
+	    echo "$$(basename $$case): check passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL .*$$expect" build/tm2_wide_space_case.log; then \
+	    echo "$$(basename $$case): check failed without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): fails as expected"; \
+	done
+	@for case in tests/cases/tm2_wide_space/good/*.py; do \
+	  if ! $(TM2_WIDE_SPACE) --case $$case > build/tm2_wide_space_case.log 2>&1; then \
+	    echo "good/$$(basename $$case): check failed a good layout"; cat build/tm2_wide_space_case.log; exit 1; \
+	  fi; \
+	  echo "good/$$(basename $$case): passes as expected"; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off: the flow to GDS, the signoff command and every own check
 # ----------------------------------------------------------------------------
@@ -140,7 +169,7 @@ top-layer-cases:
 CHECK_STEPS   = floorplan-check floorplan-check-cases chain-check chain-check-cases chains-compare \
                 shift-sim shift-sim-cases bist-sim bist-sim-cases reset-sim reset-sim-cases \
                 hold-share hold-share-cases clock-check clock-check-cases \
-                top-layer top-layer-cases signoff-run signoff-shift-power \
+                top-layer top-layer-cases tm2-wide-space tm2-wide-space-cases signoff-run signoff-shift-power \
                 signoff-capture-power signoff-bist-power
 VIEW_STEPS    = antenna-strict antenna-strict-cases handoff handoff-check handoff-check-cases
 SIGNOFF_LINES = checks views

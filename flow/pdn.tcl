@@ -68,10 +68,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 
 # The ring fills the 40 um between core and pads: 4 um offset, two 12 um
-# rings 3 um apart, 9 um clear of the pads, joined to every pad's vdd and
-# vss bus.
+# rings 5 um apart, 7 um clear of the pads, joined to every pad's vdd and
+# vss bus. TopMetal2 lines wider than 5 um that run side by side for more
+# than 50 um must stand 5 um apart (the kit's rule TM2.bR), which the north
+# and south sides of the two rings do over the full core width.
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 \
-  -spacings 3.0 -core_offsets 4.0 -connect_to_pads
+  -spacings 5.0 -core_offsets 4.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins \
   -extend_to_core_ring
