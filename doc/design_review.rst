@@ -292,8 +292,8 @@ release 1.1 are those of its ECO in run 20, which run 21 rebuilt unchanged.
        estimated (their removal marked the supply nets' parasitics invalid,
        the cause of EST-0104), and each round after the first routes
        globally afresh, because guides left from a round missed the pins of
-       cells it had resized (RSZ-0074). Rounds repeat until no setup, hold,
-       slew, capacitance or fanout violation is left.
+       cells it had resized (RSZ-0074). Rounds repeat, three at most, until
+       no setup, hold, slew, capacitance or fanout violation is left.
      - The stage run twice in a row on one routed database (run 18 record).
    * - G4
      - 25 of 30 mutants are caught on the default draw, 26 needed. The

@@ -214,8 +214,9 @@ IOVDD and IOVSS run only in the pad ring, where the pads join by abutment.
 The core grid carries VDD and VSS only. It is built from five parts:
 
 * a core ring on TopMetal1 and TopMetal2 in the 40 um between the core and
-  the pads, two 12 um rings 3 um apart and 4 um from the core, joined to
-  the supply bus of every pad,
+  the pads, two 12 um rings 5 um apart and 4 um from the core, joined to
+  the supply bus of every pad (5 um is the kit's least space beside a
+  TopMetal2 line wider than 5 um over more than 50 um, rule TM2.bR),
 * a TopMetal1 and TopMetal2 mesh over the core, 5 um stripes every 100 um,
   vertical on TopMetal1 and horizontal on TopMetal2,
 * horizontal Metal5 stripes 2 um wide over the standard cells, one VDD and

@@ -419,7 +419,19 @@ the highest sub-trees that arrive early, until each domain's sinks lie
 within 0.42 ns of its latest sink. It moves no sink earlier, keeps every
 other domain that a sub-tree's sinks belong to within its bound, and
 leaves any buffer whose output also reaches a clock gate or a multiplexer
-alone. Hold and setup repair follow in the same round.
+alone. Nor does it keep a buffer that takes an output port's setup slack
+at the slow corner below 0.05 ns, since the pad's drive of its board load
+is most of each output path and no repair can shorten it. Hold and setup
+repair follow in the same round.
+
+That repair sees the nets that it makes by estimate, and long nets come
+out of detailed routing up to 1.8 times their span. Where the round leaves
+a violation, up to two more rounds run on its output, each on a new
+extraction: on the worst path to every endpoint under 0.05 ns of setup
+slack, a standard cell whose output slew exceeds 0.6 ns takes its next
+drive strength, or a buffer beside it where it has none; the slew and
+capacitance violators are mended the same way, and the changed nets are
+routed again.
 
 5.4 Flow constraints
 --------------------
@@ -951,9 +963,11 @@ buffers and host port in the east.
 --------------
 
 The core supply ring runs on TopMetal1 and TopMetal2 in the 40 um between the
-core and the pads: two 12 um rings 3 um apart, 4 um from the core, joined to
-the supply bus of every pad. TopMetal1 and TopMetal2 stripes 5 um wide run
-every 100 um across the core, TopMetal1 vertical and TopMetal2 horizontal.
+core and the pads: two 12 um rings 5 um apart, 4 um from the core, joined to
+the supply bus of every pad. The 5 um is the kit's least space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
+TopMetal1 and TopMetal2 stripes 5 um wide run every 100 um across the core,
+TopMetal1 vertical and TopMetal2 horizontal.
 The standard cell rows have Metal1 followpins, reached from TopMetal1 through
 a via stack of at most four cut columns under each stripe, which carries a
 rail's current with little drop and leaves the Metal2 to Metal4 tracks mostly

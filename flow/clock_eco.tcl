@@ -24,6 +24,14 @@ set ::clock_eco_window 0.42
 set ::clock_eco_guard  0.03
 set ::clock_eco_step   0.10
 set ::clock_eco_cell   sg13g2_buf_2
+
+# A delay in front of a sub-tree also delays the paths that its flip-flops
+# launch to the output pads, which no repair can shorten: the pad's drive
+# of its board load is most of each. A buffer that takes an output's setup
+# slack at the slow corner below this guard, and lower than it was, is
+# taken out again, and its sub-tree gets no more delay (run 35: spi_miso
+# lost 0.15 ns to the buffer in front of the SPI tree and missed by 2 ps).
+set ::clock_eco_output_guard 0.05
 set ::clock_eco_modes  {func {0 0 0} capture {1 0 0} bist {0 0 1}}
 
 proc clock_eco_driver {net} {
@@ -233,6 +241,32 @@ proc clock_eco_insert {inst name} {
   $buffer setPlacementStatus PLACED
 }
 
+# The buffer of clock_eco_insert taken out again, its load back on the net
+proc clock_eco_remove {inst name} {
+  set block  [ord::get_db_block]
+  set load   [$block findInst $inst]
+  set buffer [$block findInst $name]
+  set input  [$load findITerm A]
+  set net    [[$buffer findITerm A] getNet]
+  set output [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  $input connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Worst setup slack of the paths to output ports at the slow corner
+proc clock_eco_output_slack {} {
+  set worst 1e9
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 proc clock_eco_node {inst} {
   set block [ord::get_db_block]
   set sinks [clock_eco_subtree $inst]
@@ -246,8 +280,16 @@ proc clock_eco_node {inst} {
     if {$allow < $::clock_eco_step || $added >= 6} {
       break
     }
+    set output_before [clock_eco_output_slack]
     set name clock_eco_[incr ::clock_eco_count]
     clock_eco_insert $inst $name
+    set output_after [clock_eco_output_slack]
+    if {$output_after < $::clock_eco_output_guard && $output_after < $output_before} {
+      clock_eco_remove $inst $name
+      puts [format "clock_eco: %s taken out in front of %s: output setup slack %.3f to %.3f ns" \
+        $name $inst $output_before $output_after]
+      break
+    }
     clock_eco_measure
     lassign [clock_eco_need_allow $sinks] need_after allow_after
     puts [format "clock_eco: %s in front of %s, %d sinks: need %.3f to %.3f ns, room %.3f to %.3f ns" \

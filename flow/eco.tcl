@@ -18,10 +18,11 @@
 # and puts diodes beside the gate pins over the strict antenna deck's
 # ratio (below). ECO_INPUT names the database to
 # start from (5_route unless set) and ECO_ROUND the round's number. Where
-# the first round leaves a violation, the flow runs a second session on
-# this stage's 6_1_fill, which mends the slew and capacitance violators by
-# edits alone, since the resizer's repair stops there (see the global route
-# below).
+# a round leaves a violation, the flow runs another session on this
+# stage's 6_1_fill, up to three rounds in all. Such a round mends by edits
+# alone, since the resizer's repair stops there (see the global route
+# below): the drivers of slow nets on the paths short of setup, then the
+# slew and capacitance violators.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
@@ -80,9 +81,23 @@ proc limit_violators {block} {
     if {$class eq ""} {
       error "eco: violator outside a section of report_check_types: $line"
     }
-    regexp {^\s*(\S+)} $line -> pin
+    regexp {^\s*(\S+)\s+(\S+)} $line -> pin limit
     set slash [string last / $pin]
     set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    # Sign-off counts antenna diodes as capacitance and not as fanout, so a
+    # fanout violator is counted again without them
+    if {$class eq "fanout" && $inst != "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+          incr loads
+        }
+      }
+      if {$loads <= $limit} {
+        continue
+      }
+    }
     if {$inst != "NULL" && [string match PAD* [[$inst getMaster] getType]]} {
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {$net != "NULL" && [llength [$net getBTerms]] > 0} {
@@ -130,6 +145,9 @@ proc mend_limit_violators {} {
     if {$class ni {slew capacitance}} {
       continue
     }
+    if {[info exists ::setup_mended_pins] && [dict exists $::setup_mended_pins $pin]} {
+      continue
+    }
 
     # Macro inputs over their slew limit. Upsizing the driver of such a
     # net left the wire's own slew and moved its neighbours, which cost
@@ -148,7 +166,7 @@ proc mend_limit_violators {} {
           lappend loads $iterm
         }
       }
-      buffer_beside_macro $load_inst [$load_iterm getBBox] $db_net $loads eco_limit_$mended
+      buffer_beside_macro $load_inst [$load_iterm getBBox] $db_net $loads eco_limit_${::round}_$mended
       puts "eco: buffer beside [$load_inst getName] for [llength $loads] macro inputs of [$db_net getName]"
       incr mended
       continue
@@ -170,32 +188,88 @@ proc mend_limit_violators {} {
         set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
         lappend loads [$load_inst findITerm [get_property $load lib_pin_name]]
       }
-      buffer_beside_macro $inst [$iterm getBBox] [$iterm getNet] $loads eco_limit_$mended
+      buffer_beside_macro $inst [$iterm getBBox] [$iterm getNet] $loads eco_limit_${::round}_$mended
       puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
       incr mended
-    } elseif {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> base drive]} {
-      set resized 0
-      foreach stronger {2 4 8 16} {
-        if {$stronger > $drive && [llength [get_lib_cells */${base}_$stronger]] > 0} {
-          replace_cell [get_full_name $cell] ${base}_$stronger
-          puts "eco: [get_full_name $cell] from [$master getName] to ${base}_$stronger"
-          set resized 1
-          break
-        }
-      }
-      # A gate with no stronger drive (an o21ai_1 that drove a 310 um wire
-      # at 3.07 ns of slew, run 32) gets a buffer beside it for its loads
-      if {!$resized} {
-        set iterm [$inst findITerm [get_property $driver lib_pin_name]]
-        set loads {}
-        foreach load [get_pins -of_objects $net -filter "direction == input"] {
-          set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-          lappend loads [$load_inst findITerm [get_property $load lib_pin_name]]
-        }
-        buffer_beside_driver $inst [$iterm getNet] $loads eco_limit_$mended
-        puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
-      }
+    } elseif {[strengthen_driver $net $driver eco_limit_${::round}_$mended]} {
       incr mended
+    }
+  }
+  return $mended
+}
+
+# A standard cell driver takes the next drive strength of its kind, or,
+# where it has none (an o21ai_1 that drove a 310 um wire at 3.07 ns of
+# slew, run 32), a buffer beside it for its loads. Returns 0 for a cell
+# that is neither.
+proc strengthen_driver {net driver name} {
+  set cell   [get_cells -of_objects $driver]
+  set inst   [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> base drive]} {
+    return 0
+  }
+  foreach stronger {2 4 8 16} {
+    if {$stronger > $drive && [llength [get_lib_cells */${base}_$stronger]] > 0} {
+      replace_cell [get_full_name $cell] ${base}_$stronger
+      puts "eco: [get_full_name $cell] from [$master getName] to ${base}_$stronger"
+      return 1
+    }
+  }
+  set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    lappend loads [$load_inst findITerm [get_property $load lib_pin_name]]
+  }
+  buffer_beside_driver $inst [$iterm getNet] $loads $name
+  puts "eco: buffer beside [get_full_name $driver] for its [llength $loads] loads"
+  return 1
+}
+
+# Setup paths that a round's routing left short. The repair of the first
+# round sees the nets that it makes by estimate, and long nets come out of
+# detailed routing up to 1.8 times their span (run 35: an o21ai_1 drove
+# 612 um of wire for a load 335 um away, 2.33 ns of slew). On the worst
+# path to each endpoint under setup_mend_margin at the slow corner, each
+# standard cell that drives its net at more than setup_mend_slew of slew
+# is strengthened, once a net. The nets so mended are returned by name,
+# and their pins are kept in ::setup_mended_pins.
+set setup_mend_margin 0.05
+set setup_mend_slew   0.6
+
+proc mend_setup_paths {} {
+  set mended 0
+  set ::setup_mended_pins [dict create]
+  set done_nets {}
+  set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+               -group_path_count 1000 -endpoint_path_count 1 -slack_max $::setup_mend_margin]
+  puts "eco: [llength $paths] endpoints under $::setup_mend_margin ns of setup slack at the slow corner"
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"
+          || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::setup_mend_slew} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[lsearch -exact $done_nets [get_full_name $net]] >= 0} {
+        continue
+      }
+      lappend done_nets [get_full_name $net]
+      foreach net_pin [get_pins -of_objects $net] {
+        dict set ::setup_mended_pins [get_full_name $net_pin] 1
+      }
+      puts [format "eco: %s drives %s at %.3f ns of slew, on the path to %s (slack %.3f ns)" \
+        [get_full_name $pin] [get_full_name $net] $slew \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      if {[strengthen_driver $net $pin eco_setup_${::round}_$mended]} {
+        incr mended
+      }
     }
   }
   return $mended
@@ -467,6 +541,7 @@ if {$input eq "5_route"} {
   # On this stage's own output the resizer's repair stops with RSZ-0074 (see
   # the global route above), so the slew and capacitance violators that a
   # round left are mended by edits alone.
+  puts "eco: [mend_setup_paths] drivers on short setup paths mended"
   puts "eco: [mend_limit_violators] drivers mended"
   add_antenna_diodes $antenna_pins antenna_eco_$round
 }

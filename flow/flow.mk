@@ -117,14 +117,20 @@ route: grt
 	$(call flow-stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair on the extracted design writes 6_1_fill.odb, where the final report
-# starts. A second round runs on that output where the first left a
-# violation.
-FLOW_ECO_DONE  = grep -q "^eco: \(done\|met without repair\)"
-FLOW_ECO_LEFT  = grep -q "^eco: [1-9][0-9]* violations left"
-FLOW_ECO_AGAIN = $(FLOW_ECO_DONE) $(FLOW_LOGS)/5_4_eco.log \
-                 && { ! $(FLOW_ECO_LEFT) $(FLOW_LOGS)/5_4_eco.log \
-                      || { ECO_INPUT=6_1_fill ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/eco.tcl \
-                             RUN_LOG_NAME_STEM=5_4_eco_2 && $(FLOW_ECO_DONE) $(FLOW_LOGS)/5_4_eco_2.log; }; }
+# starts. Where a round leaves a violation, another round runs on that
+# output, up to FLOW_ECO_ROUNDS in all.
+FLOW_ECO_ROUNDS = 3
+FLOW_ECO_DONE   = grep -q "^eco: \(done\|met without repair\)"
+FLOW_ECO_LEFT   = grep -q "^eco: [1-9][0-9]* violations left"
+FLOW_ECO_AGAIN  = { log=$(FLOW_LOGS)/5_4_eco.log; \
+                    for round in $$(seq 2 $(FLOW_ECO_ROUNDS)); do \
+                      $(FLOW_ECO_DONE) $$log || exit 1; \
+                      $(FLOW_ECO_LEFT) $$log || break; \
+                      ECO_INPUT=6_1_fill ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/eco.tcl \
+                        RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+                      log=$(FLOW_LOGS)/5_4_eco_$$round.log; \
+                    done; \
+                    $(FLOW_ECO_DONE) $$log; }
 
 eco: route
 	$(call flow-stage,eco,route,$(FLOW_ECO_INPUTS),run RUN_SCRIPT=$(FLOW_SOURCE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(FLOW_ECO_AGAIN))
