@@ -10,19 +10,19 @@ bologna,bench_shift_end_ns,8513.6
 bologna,bench_shift_start_ns,513.1
 bologna,bench_traffic_end_ns,199003
 bologna,bench_traffic_start_ns,12763.1
-bologna,cell_area_um2,459691
+bologna,cell_area_um2,460321
 bologna,core_area_um2,2.3828e+06
 bologna,die_area_um2,5.1907e+06
 bologna,excepted_endpoints,2972
 bologna,exceptions,46
-bologna,hold_slack_ns,0.055902
+bologna,hold_slack_ns,0.011669
 bologna,max_delays_ns,8.474
 bologna,period_ns,8.474
-bologna,power_mw,42.3153
-bologna,setup_slack_ns,0.021954
+bologna,power_mw,42.3461
+bologna,setup_slack_ns,0.098861
 bologna,synth_cells,19460
 bologna,timed_endpoints,29092
-bologna,wire_length_um,2.01885e+06
+bologna,wire_length_um,2.02394e+06
 bologna-eco1,bench_bist_end_ns,43871.3
 bologna-eco1,bench_bist_start_ns,399.6
 bologna-eco1,bench_capture_end_ns,13453.1
