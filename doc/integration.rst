@@ -17,19 +17,19 @@ The chip is one flat level named ``bologna``, with a ring of 67 pads, a seal
 ring and metal fill. The die is 1,947 by 2,666 um and the core 1,226.4 by
 1,942.92 um. The behaviour at the pins and in the registers is specified in
 the Bologna interface specification, and the structure behind it in the
-Bologna capture aggregator specification. These notes describe release 1.3,
+Bologna capture aggregator specification. These notes describe release 1.4,
 a layout of the whole chip made by the main flow from the RTL that has
-``LANE_STATUS`` at 0x06 and reads ``ID`` as 0xB011 (section 12). Its final
-layout is run 34, built by ``make signoff`` from a clean checkout of commit
-8638717. It is not signed off, and section 11 gives what is open.
+``LANE_STATUS`` at 0x06 and reads ``ID`` as 0xB011 (sections 12 and 13).
+Its final layout is run 36, built by ``make signoff`` from a clean checkout
+of commit ecb7fb0. It is not signed off, and section 11 gives what is open.
 
 1.1 Hand-off views
 ------------------
 
 ``make handoff`` builds the views listed below into ``build/handoff`` from
-the flow's final database, which is the layout of release 1.3. None of them
+the flow's final database, which is the layout of release 1.4. None of them
 is committed. The views of earlier releases are not built from this
-checkout. The views of run 34 passed the hand-off check (``make
+checkout. The views of run 36 passed the hand-off check (``make
 handoff-check``).
 
 .. list-table::
@@ -290,8 +290,8 @@ falling-edge flip-flop is judged from the falling edge of its source.
 The core SRAM clock pins are balanced with the core flip-flops. Port B of
 each output buffer is clocked through a read clock gate beside its
 multiplexer and arrives just after the board flip-flops, and in bist mode
-it takes the core clock. The figures of release 1.3 are listed below, from
-the own clock check of run 34 at the slow corner, which is the worst of the
+it takes the core clock. The figures of release 1.4 are listed below, from
+the own clock check of run 36 at the slow corner, which is the worst of the
 three, and the clock-pin slew from sign-off at the typical corner.
 Latencies run from the clock pin, and the SRAM rows give the mean of the
 pins against that of the rising-edge flip-flops of the same clock.
@@ -299,29 +299,31 @@ pins against that of the rising-edge flip-flops of the same clock.
 =========================================  ============  ========================  ======
 Figure                                     Limit         Measured                  Run
 =========================================  ============  ========================  ======
-Board clock insertion, from its pin        < 3.5 ns      2.85 to 3.18 ns           34
-Core clock latency, flip-flops             none          3.45 to 3.84 ns           34
-Skew, core domain, func                    < 0.6 ns      0.390 ns                  34
-Skew, core domain, bist                    < 0.6 ns      0.400 ns                  34
-Skew, core clock, capture                  < 0.6 ns      0.428 ns                  34
-Skew, board domain, func and bist          < 0.6 ns      0.332 ns                  34
-Skew, SPI domain, func and bist            < 0.6 ns      0.010 ns                  34
-Skew, each group clock, shift              < 0.6 ns      0.352 ns worst            34
-Core SRAM clock pins, func                 none          3.50 to 3.77 ns,          34
-                                                         0.056 ns after
-Output buffer port B, func                 none          3.04 to 3.06 ns,          34
-                                                         0.005 ns after
-Clock-pin slew, typical                    150 ps        43 ps                     34
+Board clock insertion, from its pin        < 3.5 ns      2.95 to 3.40 ns           36
+Core clock latency, flip-flops             none          3.46 to 3.97 ns           36
+Skew, core domain, func                    < 0.6 ns      0.363 ns                  36
+Skew, core domain, bist                    < 0.6 ns      0.468 ns                  36
+Skew, core clock, capture                  < 0.6 ns      0.510 ns                  36
+Skew, board domain, func and bist          < 0.6 ns      0.441 ns                  36
+Skew, SPI domain, func and bist            < 0.6 ns      0.177 ns                  36
+Skew, each group clock, shift              < 0.6 ns      0.486 ns worst            36
+Core SRAM clock pins, func                 none          3.61 to 3.77 ns,          36
+                                                         0.049 ns before
+Output buffer port B, func                 none          3.23 to 3.26 ns,          36
+                                                         0.059 ns after
+Clock-pin slew, typical                    150 ps        36 ps                     36
 =========================================  ============  ========================  ======
 
 The tree stage balances on placement estimates, and routing spreads the
 branches further. The post-route repair therefore reads every sink's
-arrival from the extraction and delays the early sub-trees with 22 buffers,
+arrival from the extraction and delays the early sub-trees with 46 buffers,
 as section 5.3 of the Bologna capture aggregator specification describes.
-In func the core skew is 0.343 ns at the typical corner and 0.304 ns at the
-fast corner. Capture has the largest core skew because the SPI branch,
-which takes the core clock in capture, arrives first at 3.42 ns, against
-3.84 ns for the latest group 3 flip-flop.
+It gives the SPI tree no delay, since that delay would take the
+``spi_miso`` output below 0.05 ns of setup slack. In func the core skew is
+0.365 ns at the typical corner and 0.326 ns at the fast corner. Capture has
+the largest core skew because the host and SPI branches, which take the
+core clock in capture, arrive first at 3.46 and 3.49 ns, against 3.97 ns
+for the latest core flip-flop.
 
 
 5 Board budgets
@@ -613,9 +615,9 @@ drives scan-out on ``host_data[c]``. Every chain passes through groups 3,
 lockup latch is needed. Every flip-flop is a scan flip-flop except the two
 of the phase counter, and the scan enable of every scan flip-flop comes
 from one gate (``u_scan_enable_gate``) that is high only while
-``test_mode`` and ``scan_enable`` are both 1. The chains of release 1.3 are
+``test_mode`` and ``scan_enable`` are both 1. The chains of release 1.4 are
 listed below, from the committed chain file (``flow/chains/bologna.chains``).
-In run 34 it matched the chain file of the placed design, and the chain
+In run 36 it matched the chain file of the placed design, and the chain
 check passed.
 
 =====  =================  =================  ======  ================================
@@ -707,7 +709,7 @@ The BIST simulation of the final netlist (``make bist-sim``) runs this
 procedure with one march after reset and one started over SPI. It requires
 ``host_valid`` to rise between 5,155 and 5,195 core cycles (43.7 to
 44.0 us) after the rise of ``rst_n`` or the 24th edge of the start, and
-``BIST_STATUS`` at 0x0002. In run 34 both marches passed on all six SRAMs,
+``BIST_STATUS`` at 0x0002. In run 36 both marches passed on all six SRAMs,
 each done after 5,169 core cycles.
 
 
@@ -718,7 +720,7 @@ Power is the sign-off figure at the typical corner, from the final netlist
 with its extracted parasitics on a simulated workload, and it includes the
 pad cells. The static IR drop is that of the core supply. Its limit is 2 %
 of the supply on each rail at 1.25 times the power of a workload, which is
-1.6 % (19.2 mV) at the workload's own power. The figures of release 1.3 are
+1.6 % (19.2 mV) at the workload's own power. The figures of release 1.4 are
 listed below.
 
 .. list-table::
@@ -733,28 +735,28 @@ listed below.
      - Run
    * - func
      - full-load traffic, bench test=workload
-     - 42.32 mW
-     - 4.97 mV, 0.41 %
-     - 3.81 mV, 0.32 %
-     - 34
+     - 42.35 mW
+     - 5.05 mV, 0.42 %
+     - 3.84 mV, 0.32 %
+     - 36
    * - shift
      - scan shift, random fill, bench test=shift
-     - 18.41 mW
-     - 2.02 mV, 0.17 %
-     - 1.51 mV, 0.13 %
-     - 34
+     - 18.43 mW
+     - 2.05 mV, 0.17 %
+     - 1.57 mV, 0.13 %
+     - 36
    * - capture
      - two chirps at 20 MHz, bench test=capture
-     - 7.29 mW
-     - 1.08 mV, 0.09 %
-     - 0.83 mV, 0.07 %
-     - 34
+     - 7.30 mW
+     - 1.09 mV, 0.09 %
+     - 0.81 mV, 0.07 %
+     - 36
    * - bist
      - one march on six SRAMs, bench test=bist
-     - 47.65 mW
-     - 5.99 mV, 0.50 %
-     - 4.50 mV, 0.38 %
-     - 34
+     - 47.69 mW
+     - 6.07 mV, 0.51 %
+     - 4.51 mV, 0.38 %
+     - 36
 
 Of the func figure, 11.6 mW is drawn by the pad cells and 30.7 mW from the
 core supply. The pad supply IOVDD, which charges the 8 pF loads of the 18
@@ -768,42 +770,47 @@ supplies, which feed no logic cell.
 11.1 Measured figures
 ---------------------
 
-The whole ``signoff run`` of release 1.3 is part of run 34, in which every
-step of ``make signoff`` passed. It ended SIGNOFF OPEN on two items, the
-top-layer item of the routing check and the record item (section 11.2).
-Run again with the recorded figures, it ended SIGNOFF OPEN on the
-top-layer item alone. Every other check passed. The main figures are listed below, at the slow
-corner with on-chip variation unless named.
+The whole ``signoff run`` of release 1.4 is part of run 36, in which every
+step of ``make signoff`` passed. It ended SIGNOFF OPEN on the top-layer
+item of the routing check alone (section 11.2); every other check passed.
+The main figures are listed below, at the slow corner with on-chip
+variation unless named.
 
 =====================================  ==================  ===========================================  ======
 Figure                                 Limit               Measured                                     Run
 =====================================  ==================  ===========================================  ======
-Setup WNS, func and bist               >= 0                0.022 ns (lane 2 checker to slot tracker)    34
-Setup WNS, shift                       >= 0                0.790 ns                                     34
-Setup WNS, capture                     >= 0                0.759 ns (``scan_enable`` to ``host_sof``)   34
-Hold WNS, every mode and corner        >= 0                0.056 ns (func, capture and bist, fast)      34
-Port budgets at 8 pF                   as section 5        met                                          34
-Clock insertion and skew               as section 4.2      met                                          34
-DRC (kit decks with density)           clean               clean, Pad.fR aside (section 11.2)           34
-LVS                                    clean               pass                                         34
-Hold buffers, share of cell area       < 8 %               3.87 %                                       34
-Standard cell area                     none                459,691 um2                                  34
-Scan chains and scan enable            as section 8.3      pass                                         34
-Scan shift simulation, final netlist   every chain         7,965 bits in three windows, no error        34
-Memory BIST simulation, final netlist  pass                two marches, six SRAMs                       34
-Four-state reset simulation            none unknown        no control output unknown                    34
-Lost packets at full load              0                   0                                            34
-Host drain, board cycles per word      <= 2.0              2.0                                          34
-Mutants caught, all and control logic  26 of 30, 14 of 20  26 of 30, 20 of 20                           34
+Setup WNS, func and bist               >= 0                0.099 ns (``spi_miso`` output)               36
+Setup WNS, func and bist, core         >= 0                0.168 ns (lane 1 checker to slot tracker)    36
+Setup WNS, shift                       >= 0                0.798 ns                                     36
+Setup WNS, capture                     >= 0                0.803 ns (``scan_enable`` to ``host_sof``)   36
+Hold WNS, every mode and corner        >= 0                0.012 ns (shift and capture, fast)           36
+Hold WNS, func and bist                >= 0                0.052 ns (fast)                              36
+Port budgets at 8 pF                   as section 5        met                                          36
+Clock insertion and skew               as section 4.2      met                                          36
+DRC (kit decks with density)           clean               clean                                        36
+Kit rule TM2.bR (own check)            no marker           no marker                                    36
+LVS                                    clean               pass                                         36
+Hold buffers, share of cell area       < 8 %               3.89 %                                       36
+Standard cell area                     none                460,321 um2                                  36
+Scan chains and scan enable            as section 8.3      pass                                         36
+Scan shift simulation, final netlist   every chain         7,965 bits in three windows, no error        36
+Memory BIST simulation, final netlist  pass                two marches, six SRAMs                       36
+Four-state reset simulation            none unknown        no control output unknown                    36
+Lost packets at full load              0                   0                                            36
+Host drain, board cycles per word      <= 2.0              2.0                                          36
+Mutants caught, all and control logic  26 of 30, 14 of 20  26 of 30, 20 of 20                           36
 =====================================  ==================  ===========================================  ======
 
-The worst setup path in func and bist runs from a lane 2 checker flip-flop
-into the slot tracker, and the ``spi_miso`` output follows at 0.100 ns.
-The worst hold path runs from the BIST clear flip-flop into the fail flag
-of lane buffer 2 in func, capture and bist at the fast corner.
-The shift and BIST simulations are zero-delay, so the timing of shift rests
-on the static timing of the shift mode. The Liberty models of the hand-off
-carry the 5 % on-chip variation of sign-off.
+The worst setup path in func and bist is the ``spi_miso`` output from its
+falling-edge flip-flop through the pad's drive of 8 pF; the worst core path
+runs from a lane 1 checker flip-flop into the slot tracker. The worst hold
+path, in shift and capture at the fast corner, runs along a scan chain from
+a lane 2 capture flip-flop into a lane 3 checker flip-flop, whose clock the
+post-route balance delays by five buffers; in func and bist it runs from
+``spi_cs_n`` into the SPI receive register. The shift and BIST simulations
+are zero-delay, so the timing of shift rests on the static timing of the
+shift mode. The Liberty models of the hand-off carry the 5 % on-chip
+variation of sign-off.
 
 11.2 Open items
 ---------------
@@ -818,41 +825,45 @@ What is open or close to its limit is listed below.
      - Figure
      - Run
      - State
-   * - Setup slack, func and bist
-     - 0.022 ns at the slow corner. The path is launched on the group 2
-       clock, which the post-route repair delays to meet the core skew
-       (section 4.2).
-     - 34
+   * - Hold slack, shift and capture
+     - 0.012 ns at the fast corner, on a scan path whose capture clock the
+       post-route balance delays (section 11.1). The flow repairs hold
+       against its own constraints, which do not hold the test modes'
+       clocks.
+     - 36
+     - met, thin
+   * - Board clock insertion
+     - 3.40 ns against 3.5 at the slow corner (section 4.2)
+     - 36
      - met, thin
    * - Strict antenna deck of the kit
      - No marker. The post-route repair puts a diode beside every gate pin
        whose ratio, counted as the deck counts it, reaches 195 against the
        deck's 200 (7 pins).
-     - 34
+     - 36
      - met
    * - Top layer item of the routing check
      - The check counts the pins of the kit's pads and bond pads on
        TopMetal2, 49 nets. The own check finds no signal wire above
        Metal5.
-     - 34
+     - 36
      - open, a fault of the check
    * - Record item of the sign-off
-     - The figures of this layout were recorded from run 33 while run 34
-       ran, so the checkout of run 34 still held those of release 1.0
-       (450,490 um2 of cells against 459,691). ``make signoff-run`` in the
-       same checkout with the recorded figures passed the item.
-     - 34
+     - Run 36 passed it against release 1.3's recorded figures. Release
+       1.4's were recorded afterwards from the same layout (commit
+       ceaeb99).
+     - 36
      - met
    * - Output pads at 8 pF
      - Load above the pads' Liberty limits, within their delay tables
        (section 5.3)
-     - 34
+     - 36
      - excepted with a reason
    * - Activ and GatPoly density
      - The DRC ran the kit's density rules (floors of 35 % and 15 %) with
        no marker, and did not report the densities. The SRAM views carry no
        bit-cell array, which lowers both.
-     - 34
+     - 36
      - met, margin not measured
    * - Pad.fR, a recommended rule of the kit's main deck
      - 872 markers at the bond pads, from the kit's bond pad against its
@@ -905,4 +916,38 @@ Software cannot tell the two releases apart. The changes against release
      - New stitching with the same scan-in and scan-out pins, chains of
        205 and 206 flip-flops (section 8.3)
    * - SDC, pinout
+     - Unchanged
+
+
+13 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with the core supply ring redrawn. The two
+rings of release 1.3 stood 3 um apart, and their north and south sides on
+TopMetal2, 12 um wide, ran side by side over the whole core width, against
+the kit's rule TM2.bR: 5 um beside a TopMetal2 line wider than 5 um over a
+run of more than 50 um. The kit's DRC deck did not find this, since it
+reports no pair where both lines are wide, so ``make tm2-wide-space`` checks
+the rule on the final GDS (run 35). The function, the pins, the pin order,
+the die, the pad ring, the placement and the scan chains are those of
+release 1.3. The changes against release 1.3 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View or behaviour
+     - Change in release 1.4
+   * - Core ring
+     - The rings stand 5 um apart; the outer ring is 2 um nearer the
+       pads, 7 um from them (section 3.2).
+   * - GDS, netlists, SPEF
+     - New: the placement is that of release 1.3, the routing and the
+       post-route repair are new (runs 35 and 36: setup 0.099 ns, hold 0.012 ns, 46 clock balance buffers, 12 drivers strengthened after routing).
+   * - LEF
+     - Same outline and pins
+   * - Liberty
+     - New, with the same pins and arcs and the latencies of the new
+       layout
+   * - Chain definitions, SDC, pinout
      - Unchanged

@@ -336,8 +336,8 @@ the RTL or the floorplan rather than by repair.
    * - SRAM inputs, hold
      - 0.8 to 1.4 ns after the macro clock edge
      - The macro clock pins are taken from the tree 0.1 ns ahead of the
-       flip-flops and arrive within their spread after routing (0.056 ns
-       after their mean in run 34, section 5.3), and hold repair delays
+       flip-flops and arrive within their spread after routing (0.049 ns
+       before their mean in run 36, section 5.3), and hold repair delays
        the rest
    * - CRC-32 of one word
      - about 6 XOR levels

@@ -33,3 +33,6 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area 
 32-clock-balance,5c11c6b,make signoff (stages to routing kept from run 29),0.022,0.000,0.058,0,0,459660,clock check passed (core skew 0.391 ns slow); failed steps: signoff run (electrical: two nets over the slew limit) and strict antenna (ratio 228.5 on the SRAM input that the listed diodes missed); 64 min 40 s
 33-clock-balance,8638717,make gds (stages to routing kept from run 29) and signoff run --record,0.022,0.000,0.056,0,0,459691,record written to runs/signoff.csv; every other check passed but the top-layer tool row
 34-release-1.3,8638717,make signoff from a clean checkout,0.022,0.000,0.056,0,0,459691,every step passed; signoff run SIGNOFF OPEN on the top-layer tool row and the record item (recorded in run 33 while it ran); 107 min 51 s beside run 33
+35-ring-spacing,8c00749,make gds and signoff run --only timing,-0.184,-0.904,0.016,,,,rings 5 um apart (TM2.bR no marker); setup short on long nets of unit-drive gates after routing; spi_miso -0.002 ns
+35-late-repair,ecb7fb0,repair stage again on run 35's routing (fanout count of ecb7fb0 not yet in) and signoff run,0.100,0.000,0.011,,0,460321,second round strengthened 12 drivers; SIGNOFF OPEN on the top-layer tool row only
+36-release-1.4,ecb7fb0,make signoff from a clean checkout,0.099,0.000,0.012,0,0,460321,every step passed; signoff run SIGNOFF OPEN on the top-layer tool row; 125 min 42 s
